@@ -50,6 +50,7 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=power",
+      "+test=rail_credits",
       "+test=sumonly"
     ]
   },

@@ -76,9 +76,9 @@ S3    medium    A skipped read delays only a lane with a read      Divider reque
                 due, so two lanes could present divider requests   order, and results carry the lane and axis. A         requests), bench runs workload
                 in one cycle and one was lost.                     lane starts its next window only after both of        and random
                                                                    its results return.
-S4    medium    A rail loss during credit collection left an       Every event loading, in process or waiting for        bench run power (loss during
-                earlier event waiting for credits that no longer   credits is discarded, counted and flagged, and        iterations); a loss during
-                existed.                                           each gives an end record with the discard flag.       credit collection is open
+S4    medium    A rail loss during credit collection left an       Every event loading, in process or waiting for        bench runs power (loss during
+                earlier event waiting for credits that no longer   credits is discarded, counted and flagged, and        loading) and rail_credits
+                existed.                                           each gives an end record with the discard flag.       (waiting, collecting, collected)
 S5    low       The event boundary after a core reset in           The source restarts its event after a core reset,     bench run core_reset
                 mid-event was undefined.                           and the first record accepted starts an event.
 ====  ========  =================================================  ====================================================  ======================================

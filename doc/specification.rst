@@ -374,13 +374,15 @@ partition macros with inner 20 um halos       4 x 705.49 x 239.77 um
 partition core, plan's aspect ratio kept      2,306.40 x 1,058.40 um
 partition die, 3.84 by 3.78 um margin         2,314.08 x 1,065.96 um
 die width                                     2 partitions + 3 channels of 30 um = 4,717.68 um
-spine height                                  378 um, the top's 0.93 mm2 of cells at 52%
-die height                                    2 partitions + spine + margins = 2,566.38 um
+spine height                                  132 rows = 498.96 um, set by routing
+die height                                    2 partitions + spine + margins = 2,687.34 um
 ============================================  ==================================
 
 About 800 nets cross the spine's middle, which needs about 250 um of Metal3
-and Metal5 at their capacity, so the spine's height is set by its cell area.
-The die (1.84:1) is larger than the plan's 3.6 by 1.9 mm, because the
+and Metal5 at their capacity. The histogram's own wiring needs more: at 378 um,
+where the top's cells filled 60% of the spine, its horizontal demand ran about
+30% over the capacity of Metal3 and Metal5, so the spine has 132 rows. The die
+(1.76:1) is larger than the plan's 3.6 by 1.9 mm, because the
 nearest-mode credit sweep (32 distance units in each partition) and the
 register-heavy top make both levels about three times the plan's cell
 estimates.

@@ -44,6 +44,12 @@ module clu_tb;
   localparam int          EITHER         = 1;
   localparam int          DISCARD        = 2;
 
+  localparam int          PHASE_WAITING    = 0;
+  localparam int          PHASE_COLLECTING = 1;
+  localparam int          PHASE_COLLECTED  = 2;
+  localparam int          CREDIT_RECORDS   = 4 * LANES + 1;
+  localparam int          TRIGGER_LIMIT    = 20000;
+
   localparam int          SINK_ALWAYS    = 0;
   localparam int          SINK_LIGHT     = 1;
   localparam int          SINK_HEAVY     = 2;
@@ -536,6 +542,84 @@ module clu_tb;
   end
 
   // ============================================================
+  // Credit phase watch
+  // ============================================================
+
+  // The merged mode list and the credit records pass between the partitions
+  // and the top inside clu_top, and no port shows when an event collects its
+  // credits. The watch reads them at the inputs of u_event_ctrl only to time
+  // a rail loss, and every check of the block stays on its ports.
+  bit           watch_on      = 1'b1;
+  int           watch_event   = 0;
+  int           watch_merged  = 0;
+  int           watch_records [4] = '{0, 0, 0, 0};
+  logic [3:0]   watch_last    = '0;
+
+  task automatic watch_restart(input int first_event);
+    watch_event = first_event;
+    watch_merged = 0;
+    watch_last = '0;
+    foreach (watch_records[p]) watch_records[p] = 0;
+  endtask
+
+  always @(posedge clk) begin : credit_watch
+    logic [3:0] valid;
+    logic [3:0] last;
+    valid = dut.u_event_ctrl.credit_valid;
+    last = dut.u_event_ctrl.credit_last;
+
+    if (watch_on && rst_n) begin
+      if (dut.u_event_ctrl.merged_valid) watch_merged++;
+      for (int p = 0; p < 4; p++) begin
+        if (valid[p]) begin
+          if (watch_last[p])
+            fail($sformatf("credit watch: partition %0d sends a record after its last one of event %0d", p, watch_event));
+          watch_records[p]++;
+          if (last[p] && watch_records[p] != CREDIT_RECORDS)
+            fail($sformatf("credit watch: partition %0d ends event %0d after %0d credit records", p, watch_event, watch_records[p]));
+          if (last[p]) watch_last[p] = 1'b1;
+        end
+      end
+      if (&watch_last) watch_restart(watch_event + 1);
+    end
+  end
+
+  // A partition midway through its credit records still has at least five to
+  // send, more than the three cycles that the clamps may take to assert, so
+  // the event cannot complete its credits before the rail loss.
+  function automatic bit credit_phase_now(input int target, input int phase);
+    bit sent;
+    bit midway;
+    sent = 1'b0;
+    midway = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      sent |= watch_records[p] > 0;
+      midway |= !watch_last[p] && watch_records[p] >= CREDIT_RECORDS / 2 && watch_records[p] <= CREDIT_RECORDS - 5;
+    end
+    case (phase)
+      PHASE_WAITING:    return watch_event == target && watch_merged > 0 && !sent;
+      PHASE_COLLECTING: return watch_event == target && midway;
+      default:          return watch_event == target + 1 && watch_merged == 0 && !sent;
+    endcase
+  endfunction
+
+  // Polls at every falling edge, so that a collected phase is seen in the
+  // first cycle after the last credit record was taken.
+  task automatic wait_credit_phase(input int target, input int phase);
+    longint start;
+    start = cycle;
+    forever begin
+      @(negedge clk);
+      if (credit_phase_now(target, phase)) return;
+      if (watch_event > target)
+        fail($sformatf("event %0d collected its credits, and the trigger for phase %0d never fired", target, phase));
+      if (cycle - start > longint'(TRIGGER_LIMIT))
+        fail($sformatf("no credit phase %0d of event %0d within %0d cycles (watch at event %0d)",
+                       phase, target, TRIGGER_LIMIT, watch_event));
+    end
+  endtask
+
+  // ============================================================
   // APB rules and master
   // ============================================================
 
@@ -989,6 +1073,112 @@ module clu_tb;
     reg_expect(REG_FLAGS, 32'h0, "FLAGS at the end");
   endtask
 
+  // Each rail loss is timed by the credit watch on event k, which has been
+  // taken in full. Events before k are sent normally, because an event starts
+  // only after the previous one has collected its credits. Event k + 1 loads
+  // into the half freed by event k - 1, so for the first and last loss the
+  // source pauses in the middle of event k + 1 to keep it loading.
+  task automatic run_rail_credits();
+    int     phases    [3] = '{PHASE_WAITING, PHASE_COLLECTING, PHASE_COLLECTED};
+    string  names     [3] = '{"waiting for its credits", "collecting its credits", "with its credits collected"};
+    bit     pauses    [3] = '{1'b1, 1'b0, 1'b1};
+    int     resume;
+    int     target;
+    int     first_lost;
+    int     lost;
+    int     later_lost;
+    int     loading_drops;
+    int     counts    [4];
+
+    if (n_events < 12) fail("rail_credits case needs at least twelve events");
+    resume = 0;
+    lost = 0;
+    later_lost = 0;
+    loading_drops = 0;
+    start_source(n_beats);
+
+    for (int k = 0; k < 3; k++) begin
+      // target after one normal event since the resume
+      target = -1;
+      for (int e = resume + 1; e + 3 < n_events && target < 0; e++)
+        if (ev_stored[e] > 0 && ev_out_count[e] > 1 && ev_last_beat[e + 1] - ev_first_beat[e + 1] >= 3) target = e;
+      if (target < 0) fail($sformatf("rail_credits case has no event for rail loss %0d after event %0d", k, resume));
+      if (pauses[k]) src_limit = (ev_first_beat[target + 1] + ev_last_beat[target + 1] + 1) / 2;
+
+      // rail loss in the chosen credit phase
+      wait_credit_phase(target, phases[k]);
+      if (target >= events_accepted) fail($sformatf("credit watch names event %0d, which has not been taken in full", target));
+      if (mon_event > target) fail($sformatf("credit watch names event %0d, whose end record was already sent", target));
+      counts = watch_records;
+      #(clk_period_ns / 4.0);
+      vddp_good = 1'b0;
+      rail_loss = 1'b1;
+      src_no_gaps = 1'b1;
+      watch_on = 1'b0;
+      first_lost = phases[k] == PHASE_COLLECTED ? target + 1 : target;
+      src_limit = n_beats;
+      if (pauses[k] && !src_in_event) fail($sformatf("event %0d is not loading at the rail loss", target + 1));
+      if (src_in_event) loading_drops++;
+      $display("%0.3f ns: vddp_good falls with event %0d %0s (credit records %0d %0d %0d %0d, merged entries %0d), %0d events taken, %0s, records of event %0d next",
+               $realtime, target, names[k], counts[0], counts[1], counts[2], counts[3], watch_merged, events_accepted,
+               src_in_event ? $sformatf("event %0d loading", events_started - 1) : "no event loading", mon_event);
+
+      // every event started before the link closes is lost
+      for (int i = 0; i < 8 || src_in_event; i++) begin
+        for (int e = first_lost; e < events_started; e++) ev_disposition[e] = DISCARD;
+        if (i > STALL_LIMIT) fail("the loading event never ended after the rail loss");
+        @(negedge clk);
+      end
+      for (int e = first_lost; e < events_started; e++) ev_disposition[e] = DISCARD;
+      ready_low_hold = 1'b1;
+      lost += events_started - first_lost;
+      later_lost += events_started - target - 1;
+      $display("%0.3f ns: events %0d to %0d expected discarded, event %0d expected %0s",
+               $realtime, first_lost, events_started - 1, target, first_lost == target ? "discarded" : "sent normally");
+
+      // end records while the rail is down
+      wait_output(events_started);
+      wait_clk(200);
+      if (discards_seen != lost)
+        fail($sformatf("%0d discarded end records after rail loss %0d, expected %0d", discards_seen, k, lost));
+      reg_expect(REG_STATUS, STATUS_OFF | STATUS_LOST, "STATUS after the rail loss");
+      reg_expect(REG_FLAGS, 32'h1, "FLAGS after the rail loss");
+      reg_expect(REG_DISCARDS, 32'(lost), "DISCARDS after the rail loss");
+
+      // power-up, traffic resumes with the next event
+      @(negedge clk);
+      vddp_good = 1'b1;
+      ready_low_hold = 1'b0;
+      ready_low_until = cycle + POWER_UP_MIN;
+      resume = events_started;
+      watch_restart(resume);
+      watch_on = 1'b1;
+      wait_status(STATUS_ON, STATUS_ON, "STATUS.on after the rail returns");
+      @(negedge clk);
+      rail_loss = 1'b0;
+      src_no_gaps = 1'b0;
+      reg_expect(REG_STATUS, STATUS_ON | STATUS_VDDP | STATUS_LOST, "STATUS after the rail returns");
+      reg_write(REG_FLAGS, 32'h1);
+      reg_expect(REG_FLAGS, 32'h0, "FLAGS after clearing");
+      reg_expect(REG_STATUS, STATUS_ON | STATUS_VDDP, "STATUS after clearing FLAGS");
+    end
+
+    // remaining events
+    wait_output(n_events);
+    wait_clk(50);
+    if (watch_event != n_events)
+      fail($sformatf("credit watch counted %0d events with credits collected, expected %0d", watch_event, n_events));
+    if (later_lost == 0 || loading_drops == 0)
+      fail($sformatf("rail losses met %0d later events and %0d loading events, the run needs both", later_lost, loading_drops));
+    reg_expect(REG_EVENTS, 32'(events_accepted), "EVENTS at the end");
+    reg_expect(REG_CLUSTERS, 32'(clusters_seen), "CLUSTERS at the end");
+    reg_expect(REG_DISCARDS, 32'(lost), "DISCARDS at the end");
+    reg_expect(REG_FLAGS, 32'h0, "FLAGS at the end");
+    reg_expect(REG_STATUS, STATUS_ON | STATUS_VDDP, "STATUS at the end");
+    $display("rail losses: %0d events discarded, %0d of them after the event in its credit phase, %0d with an event loading",
+             lost, later_lost, loading_drops);
+  endtask
+
   task automatic run_sumonly();
     logic [31:0] status;
 
@@ -1114,7 +1304,11 @@ module clu_tb;
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     verbose = $test$plusargs("verbose");
-    case_name = test_name == "core_reset" || test_name == "apb_reset" ? "reset" : test_name;
+    case (test_name)
+      "core_reset", "apb_reset": case_name = "reset";
+      "rail_credits":            case_name = "random";
+      default:                   case_name = test_name;
+    endcase
     name_sum = 0;
     for (int i = 0; i < test_name.len(); i++) name_sum += int'(test_name[i]);
     pclk_phase_ns = 0.37 * real'(name_sum % 89);
@@ -1129,20 +1323,21 @@ module clu_tb;
     join_none
 
     case (test_name)
-      "backpressure": sink_mode = SINK_HEAVY;
-      "random":       sink_mode = SINK_LIGHT;
-      default:        sink_mode = SINK_ALWAYS;
+      "backpressure":           sink_mode = SINK_HEAVY;
+      "random", "rail_credits": sink_mode = SINK_LIGHT;
+      default:                  sink_mode = SINK_ALWAYS;
     endcase
 
     bring_up();
     case (test_name)
       "smoke", "workload", "random", "backpressure", "fullbins", "edges", "modes", "zeroweight":
         run_straight();
-      "core_reset": run_core_reset();
-      "apb_reset":  run_apb_reset();
-      "power":      run_power();
-      "sumonly":    run_sumonly();
-      default:      fail({"unknown test ", test_name});
+      "core_reset":   run_core_reset();
+      "apb_reset":    run_apb_reset();
+      "power":        run_power();
+      "rail_credits": run_rail_credits();
+      "sumonly":      run_sumonly();
+      default:        fail({"unknown test ", test_name});
     endcase
     finish_run();
   end

@@ -52,13 +52,14 @@ export ABC_CLOCK_PERIOD_IN_PS  = 8333
 # The die is set from the partition's outline. Channels and margins are at
 # most 30 um and the partitions sit on the site and row grid. Rows lie in the
 # spine alone, and pdn.tcl builds the standard-cell grid over the spine.
-# The spine's height is set by area: the top's cells with scan, about
-# 0.80 mm2, fill 60% of a 378 um spine across the 4.7 mm die once 42 um
-# bands along the partitions are left for clamps and buffers. The 700 or so
-# wires across its middle need 220 um of Metal3 and Metal5 at their global
-# routing capacity, so area is the binding figure.
+# The spine's height is set by routing. At 378 um (the top's cells with scan
+# at 60% of the spine) global routing overflowed in the histogram's part of
+# the spine, x = 700 to 2,200 um, where the horizontal demand on Metal3 and
+# Metal5 ran about 30% over capacity (run T4, congestion report of its 20th
+# extra pass). 132 rows (498.96 um) give the spine 32% more horizontal
+# tracks and bring the cells to about 45% of it.
 PART_SIZE   := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(ADDITIONAL_LEFS) 2>/dev/null)
-export SPINE_UM                = 378.0
+export SPINE_UM                = 498.96
 FLOORPLAN   := $(shell awk -v w=$(word 1,$(PART_SIZE)) -v h=$(word 2,$(PART_SIZE)) -v spine=$(SPINE_UM) 'BEGIN { \
                  site = 0.48; row = 3.78; edge = 30.0; \
                  west = int(edge / site) * site; east = int((west + w + edge) / site) * site; \
@@ -106,7 +107,7 @@ export GPL_ROUTABILITY_DRIVEN  = 1
 export GPL_TIMING_DRIVEN       = 0
 export TNS_END_PERCENT         = 20
 export SETUP_SLACK_MARGIN      = 0.05
-export HOLD_SLACK_MARGIN       = 0.03
+export HOLD_SLACK_MARGIN       = 0.05
 
 # ------------------------------------------------------------
 # Clock tree

@@ -35,10 +35,6 @@ proc slow_arrival {pin_name} {
   return [expr {[dict get $times clk slow] * 1e9}]
 }
 
-set mean   [mean_clock_arrival clk slow]
-set target [expr {$mean - $part_latency}]
-utl::info FLW 972 [format "Top registers at %.3f ns at slow, partition insertion %.3f ns, partition pins wanted at %.3f ns." \
-  $mean $part_latency $target]
 
 # ------------------------------------------------------------
 # Partition gates on the best tree net
@@ -88,6 +84,145 @@ proc move_clock {iterm net} {
   $iterm connect $net
 }
 
+# ------------------------------------------------------------
+# Top clock gates on the tree net that balances their registers
+# ------------------------------------------------------------
+
+# The tree builder hangs the clock gates on a tree of their own and balances
+# it against the free registers coarsely: the histogram's entry and ring
+# branches reached their registers about 0.3 ns after the free registers
+# (run T3). Each gate's input moves to the ungated tree net that brings its
+# registers' mean arrival nearest the free registers' mean.
+
+# The clock gate that a register's clock comes through, or "" for none
+proc gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL"} { return "" }
+    if {[$driver findITerm GCLK] ne "NULL"} { return $driver }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Registers by gate, with the free ones under ""
+proc registers_by_gate {} {
+  set groups [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[$inst findITerm CLK] eq "NULL" || [[$inst getMaster] isBlock]} continue
+    set gate [gate_of $inst]
+    dict lappend groups [expr {$gate eq "" ? "" : [$gate getName]}] [sta::get_full_name $pin]
+  }
+  return $groups
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set time [slow_arrival $pin]
+    if {$time eq ""} continue
+    set sum [expr {$sum + $time}]
+    incr count
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+
+proc distance {inst net} {
+  lassign [$inst getLocation] x0 y0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] x1 y1
+      return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+  }
+  return 0
+}
+
+# Free tree nets' arrivals after the last move
+proc free_nets {root} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] > 7 || ![ungated $inst $root]} continue
+    set arrival [slow_arrival "[$inst getName]/X"]
+    if {$arrival ne ""} { lappend found [list $net $arrival] }
+  }
+  return $found
+}
+
+# All gates move at once on the predicted arrivals, and each move is kept
+# only where timing confirms it; a second round starts from the new tree.
+set groups [registers_by_gate]
+set free_mean [mean_arrival [dict get $groups ""]]
+set reach [expr {round(400.0 * [$block getDbUnitsPerMicron])}]
+utl::info FLW 978 [format "Free registers at %.3f ns at slow; %d clock gates." $free_mean [expr {[dict size $groups] - 1}]]
+set start_means [dict create]
+for {set round 1} {$round <= 2} {incr round} {
+  set candidates [free_nets $root]
+  set moves {}
+
+  # Times are all taken before the first move, since each move sets the
+  # timer to a full update
+  set times [dict create]
+  dict for {gate_name pins} $groups {
+    if {$gate_name eq ""} continue
+    dict set times $gate_name [list [mean_arrival $pins] [slow_arrival "$gate_name/CLK"]]
+  }
+  dict for {gate_name pins} $groups {
+    if {$gate_name eq ""} continue
+    set gate  [$block findInst $gate_name]
+    set input [$gate findITerm CLK]
+    lassign [dict get $times $gate_name] now gate_time
+    if {![dict exists $start_means $gate_name]} { dict set start_means $gate_name $now }
+    if {abs($now - $free_mean) < 0.05} continue
+    set best {}
+    foreach candidate $candidates {
+      lassign $candidate net arrival
+      if {$net eq [$input getNet] || [llength [$net getITerms]] > 7 || [distance $gate $net] > $reach} continue
+      set guess [expr {abs($now + $arrival - $gate_time - $free_mean)}]
+      if {$guess < abs($now - $free_mean) - 0.03 && ($best eq "" || $guess < [lindex $best 0])} {
+        set best [list $guess $net]
+      }
+    }
+    if {$best eq ""} continue
+    lappend moves [list $gate_name $input [$input getNet] $now]
+    move_clock $input [lindex $best 1]
+  }
+  estimate_parasitics -placement
+  set afters [lmap move $moves { mean_arrival [dict get $groups [lindex $move 0]] }]
+  set undone 0
+  foreach move $moves after $afters {
+    lassign $move gate_name input original before
+    if {abs($after - $free_mean) > abs($before - $free_mean) - 0.02} {
+      move_clock $input $original
+      incr undone
+    }
+  }
+  if {$undone} { estimate_parasitics -placement }
+  utl::info FLW 980 "Gate balancing round $round: [llength $moves] gates moved, $undone moved back."
+}
+dict for {gate_name pins} $groups {
+  if {$gate_name eq ""} continue
+  utl::info FLW 979 [format "%s: registers at %.3f ns, now %.3f ns, from %s." \
+    $gate_name [dict get $start_means $gate_name] [mean_arrival $pins] \
+    [[[[$block findInst $gate_name] findITerm CLK] getNet] getName]]
+}
+
+set mean   [mean_clock_arrival clk slow]
+set target [expr {$mean - $part_latency}]
+utl::info FLW 972 [format "Top registers at %.3f ns at slow, partition insertion %.3f ns, partition pins wanted at %.3f ns." \
+  $mean $part_latency $target]
+
 # Each gate's input moves to the tree net that brings its partition's pin
 # nearest the target, found among the few best guesses by timing them.
 set parts {}
@@ -118,7 +253,8 @@ foreach part [lsort $parts] {
   }]]
   foreach candidate [lrange $ranked 0 [expr {$tries - 1}]] {
     lassign $candidate guess net
-    if {$net eq $original} continue
+    # A clock gate may have taken the net's last free load since the list was made
+    if {$net eq $original || [llength [$net getITerms]] > 8} continue
     move_clock $input $net
     estimate_parasitics -placement
     set error [expr {abs([slow_arrival "$part/clk"] - $target)}]
