@@ -95,8 +95,8 @@ proc move_clock {iterm net} {
 # registers' mean arrival nearest the free registers' mean.
 
 # The clock gate that a register's clock comes through, or "" for none
-proc gate_of {inst} {
-  set net [[$inst findITerm CLK] getNet]
+proc gate_of {inst {pin CLK}} {
+  set net [[$inst findITerm $pin] getNet]
   for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
     set driver NULL
     foreach iterm [$net getITerms] {
@@ -231,12 +231,9 @@ foreach inst [$block getInsts] {
 }
 set tries 3
 foreach part [lsort $parts] {
-  set pin_net [[[$block findInst $part] findITerm clk] getNet]
-  set gate NULL
-  foreach iterm [$pin_net getITerms] {
-    if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
-  }
-  if {$gate eq "NULL" || [$gate findITerm CLK] eq "NULL"} {
+  # The tree builder may buffer the gate's output
+  set gate [gate_of [$block findInst $part] clk]
+  if {$gate eq "" || [$gate findITerm CLK] eq "NULL"} {
     utl::error FLW 973 "$part/clk is not driven by a clock gate."
   }
   set input      [$gate findITerm CLK]
@@ -270,15 +267,20 @@ foreach part [lsort $parts] {
     [expr {[slow_arrival "$part/clk"] + $part_latency - $mean}]]
 }
 
-# A tree buffer left without loads goes
-foreach inst [$block getInsts] {
-  set output [$inst findITerm X]
-  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-  set net [$output getNet]
-  if {[$net getSigType] eq "CLOCK" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-    utl::info FLW 975 "Tree buffer [$inst getName] has no loads left and is removed."
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
+# A tree buffer left without loads goes, and so may the one ahead of it
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    if {[$net getSigType] eq "CLOCK" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      utl::info FLW 975 "Tree buffer [$inst getName] has no loads left and is removed."
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+    }
   }
 }
 

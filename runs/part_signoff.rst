@@ -1,0 +1,86 @@
+.. ============================================================
+.. part_signoff.rst
+.. Whole sign-off run of the partition
+.. ============================================================
+
+clu_part: whole sign-off run
+============================
+
+Run
+---
+
+``signoff run signoff/clu_part.toml --record``, on the routed partition of
+run P7 (the netlist mapped with ``flow/clu_part/synth_names.tcl``, now the
+flow's only one, so its results stand in the folder of variant base). The run
+was started at commit f669138; the partition's RTL, flow and constraints are
+those of commit 6b970a7. It took 43 minutes, 42 of them in drc. The figures
+went to ``runs/signoff.csv``.
+
+Verdict
+-------
+
+The tool's summary lines::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  bench        4 of 4 items passed, 29 s
+    PASS  placement    3 of 3 items passed, 35 s
+    PASS  structure    7 of 7 items passed, 49 s
+    OPEN  size         1 of 2 items passed, 50 s
+    PASS  antenna      1 of 1 items passed, 65 s
+    PASS  grid         7 of 7 items passed, 97 s
+    PASS  parasitics   3 of 3 items passed, 122 s
+    PASS  crossings    2 of 2 items passed, 123 s
+    PASS  electrical   19 of 19 items passed, 123 s
+    PASS  macros       7 of 7 items passed, 125 s
+    PASS  slack        30 of 30 items passed, 126 s
+    PASS  corners      12 of 12 items passed, 127 s
+    PASS  equiv        6 of 6 items passed, 150 s
+    PASS  mutants      2 of 2 items passed, 186 s
+    PASS  coverage     3 of 3 items passed, 212 s
+    PASS  exceptions   3 of 3 items passed, 248 s
+    PASS  clocks       10 of 10 items passed, 248 s
+    PASS  constrained  19 of 19 items passed, 248 s
+    PASS  sdc          20 of 20 items passed, 249 s
+    PASS  gatesim      2 of 2 items passed, 317 s
+    PASS  routing      6 of 6 items passed, 457 s
+    PASS  power        3 of 3 items passed, 533 s
+    PASS  rtl          7 of 7 items passed, 632 s
+    PASS  ir           2 of 2 items passed, 663 s
+    PASS  lvs          10 of 10 items passed, 710 s
+    PASS  drc          3 of 3 items passed, 2528 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN clu_part (not signed off): 27 passed; open: size; not applicable: frozen, rebuilt, levels, goals, fau
+
+The only open item is the partition's size, which stands in
+``signoff/pending``::
+
+    OPEN  size         1 of 2 items passed, 50 s
+            fail cells: 57309 cells (at most 51000), buffers and ties aside; 34000 planned
+
+Figures
+-------
+
+=================================  ================================
+Figure                             Value
+=================================  ================================
+Setup slack, slow, func            +0.086 ns
+Hold slack, fast, func             +0.014 ns
+Clock latency, slow                1.871 ns
+Clock skew                         0.199 ns
+Power, full-load window            80.5 mW
+IR drop                            0.282% (3.4 mV)
+Logic cells                        57,309
+Utilization with macros            66.5%
+Mutants caught (all, control)      86.7%, 85%
+Line and branch coverage           100%, 99.1%
+DRC and router violations          0, 0
+=================================  ================================
+
+The partition's timing views for the top were written from this database,
+one corner a session, on the parasitics of the same layout.
