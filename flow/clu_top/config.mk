@@ -95,7 +95,10 @@ export SKIP_REPORT_METRICS     = 1
 export POST_GLOBAL_PLACE_TCL   = $(TOP_FLOW)/after_global_place.tcl
 export PRE_DETAIL_PLACE_TCL    = $(TOP_FLOW)/spine_core.tcl
 export POST_DETAIL_PLACE_TCL   = $(TOP_FLOW)/repair.tcl
-export PLACE_DENSITY           = 0.65
+# At 0.65 the placer packed the histogram into the east half of its region,
+# where global routing then overflowed (run T5); 0.52 spreads it over the
+# whole region.
+export PLACE_DENSITY           = 0.52
 
 # Port buffers start at their pins on the die's edges, up to 1.1 mm from the
 # spine's rows.
@@ -140,6 +143,9 @@ export FILL_CELLS              = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g
 
 TOP_STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/$(FLOW_VARIANT)
 
+$(TOP_STAGE_RESULTS)/2_2_floorplan_macro.odb: $(MACRO_PLACEMENT_TCL) $(TOP_FLOW)/netlist.tcl
 $(TOP_STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(PDN_TCL) $(POST_PDN_TCL) $(TOP_FLOW)/straps.tcl
+$(TOP_STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(FASTROUTE_TCL)
+$(TOP_STAGE_RESULTS)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL)
 $(TOP_STAGE_RESULTS)/4_1_cts.odb: $(POST_CTS_TCL)
-$(TOP_STAGE_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)
+$(TOP_STAGE_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) $(FASTROUTE_TCL)

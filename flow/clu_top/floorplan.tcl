@@ -216,15 +216,16 @@ foreach inst $parts {
 
 # Data flow from west to east
 # The histogram alone is two fifths of the top's cell area, so the west
-# group reaches to 52% of the width and the centre group to 90%, which keeps
-# both near 60% of their area. The groups fill the spine between its 42 um
-# bands along the partitions; the detailed placer keeps every other cell out
-# of a group's region, so the bands hold the clamps, port buffers and repair
-# buffers.
+# group reaches to 53% of the width and the centre group to 93%, which puts
+# both near 45% of their area after synthesis and leaves the east group, the
+# sorter and the link, at about 30%. The groups fill the spine between its
+# 42 um bands along the partitions; the detailed placer keeps every other
+# cell out of a group's region, so the bands hold the clamps, port buffers
+# and repair buffers.
 set flow {
-  west   {0.00 0.52 {cell_rx binner write_queue coarse_hist}}
-  centre {0.52 0.90 {event_ctrl seed_select mode_merge apb_regs power_ctrl}}
-  east   {0.90 1.00 {cluster_sort cluster_tx}}
+  west   {0.00 0.53 {cell_rx binner write_queue coarse_hist}}
+  centre {0.53 0.93 {event_ctrl seed_select mode_merge apb_regs power_ctrl}}
+  east   {0.93 1.00 {cluster_sort cluster_tx}}
 }
 set taken [dict create]
 foreach inst $clamped {

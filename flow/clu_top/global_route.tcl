@@ -57,3 +57,19 @@ global_connect
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 utl::info FLW 981 "Antenna diodes: $inputs at partition inputs, $gates at gates driven by partitions."
 utl::info FLW 982 "Placement violations after the diodes: [check_placement -verbose]."
+
+# ------------------------------------------------------------
+# Clock wiring rules
+# ------------------------------------------------------------
+
+# The global router gave up the tree's wider spacing net by net, five
+# overflow passes at a time, wherever the histogram was crowded (run T5), so
+# the clock nets route at the default rule from the start.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+utl::info FLW 983 "Non-default rules taken off $cleared clock nets."

@@ -1,0 +1,89 @@
+.. ============================================================
+.. top_route.rst
+.. Spine height, gate balancing and routing of the top
+.. ============================================================
+
+clu_top: spine height, gate balancing and routing
+=================================================
+
+Where run T4 stopped
+--------------------
+
+Run T4 was stopped in the global router's overflow passes. Its congestion
+report of the 20th extra pass held 44,400 tracks of overflow, 23,400 of them
+horizontal, almost all at x = 700 to 2,200 um, the histogram's part of the
+spine. In the worst columns more than half of the spine's gcells overflowed,
+with usage about 1.3 times capacity. Its tree (run T3) clocked the
+histogram's gated registers late, as an arrival map of ``4_cts.odb`` at slow
+showed:
+
+==================================  =========  ==========================
+Registers                           Count      Arrival at slow (ns)
+==================================  =========  ==========================
+free (no clock gate)                2,562      4.71 to 5.51, mean 4.97
+48 histogram entry gates            1,728      5.08 to 5.49, mean 5.23
+histogram ring gate                 1,200      5.24 to 5.39, mean 5.30
+credit, position and group gates    3,120      4.73 to 5.23
+==================================  =========  ==========================
+
+Changes
+-------
+
+The following changes went into run T5.
+
+- The spine grew from 100 to 132 rows (498.96 um), for 32% more horizontal
+  tracks. The die is now 4,717.68 x 2,687.34 um.
+- ``flow/clu_top/post_cts.tcl`` moves each top clock gate's input to the
+  free tree net that brings its registers' mean arrival nearest the free
+  registers' mean. All gates move at once on predicted arrivals, timing then
+  keeps or undoes each move, and a second round starts from the new tree.
+  Tree buffers left without loads are removed.
+- The hold margin of the top's repair went from 0.03 to 0.05 ns.
+
+Run T5
+------
+
+Placement reached -0.153 ns. The gate moves took the gated groups from 5.25
+to 5.50 ns to within 0.2 ns of the free registers (5.305 ns), and the repair
+after the tree ended at -0.264 ns of setup (TNS -1.35 ns, against -0.841 and
+-119.3 ns in T3) and +0.037 ns of hold, with 1,995 hold buffers (2,499 in
+T3).
+
+Global routing was probed with five overflow passes
+(``global_route -congestion_iterations 5 -allow_congestion``). On the placed
+database 16,707 tracks still overflowed, 15,000 of them at x = 1,500 to
+2,250 um. The placer had packed the histogram at the density of 0.65 into
+the east half of its region, and left much of the rest of the spine empty.
+On the tree's database the router spent its passes giving up the clock nets'
+wider spacing net by net, and the probe was stopped after 20 minutes.
+
+The following changes went into run T6.
+
+- ``PLACE_DENSITY`` went from 0.65 to 0.52.
+- The west region now reaches 53% of the width and the centre region 93%,
+  which leaves the east group, the sorter and the link, at 30% of its area.
+- The global router's adjustments went from 0.65 to 0.50 on Metal2 and from
+  0.50 to 0.40 on Metal3.
+- The clock nets route at the default rule.
+
+Run T6
+------
+
+Placement reached -0.038 ns (TNS -0.12 ns) at 39.4% of the spine. The same
+five-pass probe on the placed database left 94 tracks of overflow, against
+16,707 in T5.
+
+The tree put the free registers at 5.154 ns. The gate moves took the 58
+gated groups from 5.13 to 5.66 ns (mean 5.50) to 5.12 to 5.26 ns (mean
+5.18), and 41 tree buffers that had lost their loads were removed. The
+partitions' registers came within 0.15 ns of the top's, except u_part1's,
+which stayed 0.33 ns early, since none of the three nets tried brought it
+nearer. The repair after the tree ended at -0.359 ns of setup (TNS -5.4 ns)
+and +0.049 ns of hold, with 1,932 hold buffers, at 45.5% of the spine.
+
+The worst setup path runs from the port ``scan_en`` to ``u_part1/scan_en``
+across the die. It exists only in the flow's SDC, which leaves ``scan_en``
+free so that shift paths get hold repair. Sign-off's func and sum_only modes
+hold ``scan_en`` at 0, and its shift mode runs at 40 ns. The next functional
+paths miss by 0.21 ns (``u_binner/drop_full_inc[0]``) and 0.11 ns (the
+histogram's read registers).
