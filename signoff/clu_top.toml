@@ -7,9 +7,10 @@ include  = "signoff/clu_top.limits.toml"
 design   = "design.json"
 patience = 4
 
-# The partition's trial views until its own abstract and timing views exist
+# The partition's abstract and timing views, one corner a session, written
+# from its signed-off layout and that layout's parasitics
 [vars]
-part_views = "build/clu_top/views"
+part_views = "build/clu_part/views"
 part_gds   = "build/clu_part/results/ihp-sg13g2/clu_part/base/6_final.gds"
 
 [files]
