@@ -87,3 +87,22 @@ free so that shift paths get hold repair. Sign-off's func and sum_only modes
 hold ``scan_en`` at 0, and its shift mode runs at 40 ns. The next functional
 paths miss by 0.21 ns (``u_binner/drop_full_inc[0]``) and 0.11 ns (the
 histogram's read registers).
+
+Global routing of T6 converged only after two more changes. With the
+placer's adjustments the router's overflow fell from 2,006 tracks after five
+passes to 1,187 after fifteen, and rose again to 1,407 after twenty, all
+horizontal at x = 1,250 to 2,000 um, where the 192 tower-sum inputs from the
+west edge cross the histogram. The stage was stopped, and
+``flow/clu_top/global_route.tcl`` now gives the router alone 0.25 on Metal3
+and 0.10 on Metal5. Overflow then fell to 191 tracks after five passes and to
+none.
+
+That stage ended at -0.090 ns of setup after repair, but its closing report
+read -2.78 ns and slews of 10.5 ns on the clock gates' test enables. The port
+``test_mode`` drove its 80 loads across 4.2 mm unbuffered: the flow's SDC
+holds it at 0, and port buffering and repair pass over a net under case
+analysis. Detailed routing was stopped a minute after it started. The
+stage's first hook now lifts the case analysis, buffers the port and lets
+repair build the net's tree (18 buffers on three nets in a trial on the
+tree's database), and its last hook repairs slew and capacitance once more
+on the routed estimate, after the hold buffers and the antenna repair.

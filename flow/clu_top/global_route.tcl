@@ -5,6 +5,36 @@
 
 source $::env(FASTROUTE_TCL)
 
+# Routing capacity
+# With the placer's settings the router still overflowed by about 1,000
+# horizontal tracks at x = 1,250 to 2,000 um, where the 192 tower-sum inputs
+# from the west edge cross the histogram, and its passes stopped converging
+# (run T6). Global routing alone gets more of Metal3 and Metal5.
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal5 0.10
+
+# ------------------------------------------------------------
+# test_mode tree
+# ------------------------------------------------------------
+
+# The flow's SDC holds test_mode at 0, so port buffering and repair passed
+# over it, and the port drove its 80 loads across 4.2 mm with 10 ns of slew
+# (run T6). With the case analysis lifted, repair builds its tree.
+set block [ord::get_db_block]
+unset_case_analysis [get_ports test_mode]
+set port_box [[lindex [[$block findBTerm test_mode] getBPins] 0] getBBox]
+insert_buffer -net test_mode -buffer_cell sg13g2_buf_8 -buffer_name test_mode_input \
+  -location [list [expr {([$port_box xMax] + 10000) / 1000.0}] [expr {[$port_box yMin] / 1000.0}]]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports test_mode]
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+utl::info FLW 984 "test_mode reaches [llength [[[$block findBTerm test_mode] getNet] getITerms]] loads from its port."
+
+# ------------------------------------------------------------
+# Diodes
+# ------------------------------------------------------------
+
 # The partition's abstract carries no antenna values, so a top wire that
 # ends on one of its inputs, or starts at one of its outputs, goes unchecked
 # by the router. A diode beside each partition input, and beside each gate
