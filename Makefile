@@ -33,10 +33,12 @@ PART_GP  := $(BUILD)/clu_part/results/ihp-sg13g2/clu_part/base
 ci:
 	$(MAKE) -j2 ci-function ci-flow
 
-# lock, design, bench, coverage and mutants of the whole RTL
+# lock, design, bench, coverage and mutants of the whole RTL, then the bench
+# run that needs the credit watch, which the sign-off command's builds lack
 ci-function:
 	signoff run signoff/clu_top.toml --only lock,design,bench,coverage,mutants \
 		--out $(CI_OUT)/ci_function -j 4
+	$(MAKE) sim TEST=rail_credits
 
 # partition placed, then its checks beside the top's synthesis
 ci-flow:

@@ -50,7 +50,6 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=power",
-      "+test=rail_credits",
       "+test=sumonly"
     ]
   },

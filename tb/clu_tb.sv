@@ -562,6 +562,11 @@ module clu_tb;
     foreach (watch_records[p]) watch_records[p] = 0;
   endtask
 
+  // The sign-off command's gate-level and mutant builds flatten the design,
+  // so the watch is compiled only where make sim asks for it.
+`ifdef CLU_TB_PROBES
+  localparam bit CREDIT_PROBES = 1'b1;
+
   always @(posedge clk) begin : credit_watch
     logic [3:0] valid;
     logic [3:0] last;
@@ -583,6 +588,9 @@ module clu_tb;
       if (&watch_last) watch_restart(watch_event + 1);
     end
   end
+`else
+  localparam bit CREDIT_PROBES = 1'b0;
+`endif
 
   // A partition midway through its credit records still has at least five to
   // send, more than the three cycles that the clamps may take to assert, so
@@ -1090,6 +1098,7 @@ module clu_tb;
     int     loading_drops;
     int     counts    [4];
 
+    if (!CREDIT_PROBES) fail("rail_credits needs the credit watch: build the bench with +define+CLU_TB_PROBES (make sim)");
     if (n_events < 12) fail("rail_credits case needs at least twelve events");
     resume = 0;
     lost = 0;
