@@ -24,7 +24,7 @@ P3     detailed placement      base, radix-4     -0.002      -0.002     -       
 P4     synthesis               abc0, radix-4     -           -          -          -          -       54,537 cells              p4_partition_size
 P5     global route probe      base              -           -          -          0          -       -                         part_grt_probe
 P6     GDS, sign-off           base              +0.001      0          +0.017     0          0       1,014,135 um2 cells       part_cts, part_route
-P7     GDS                     names             +0.086      0          +0.014     0          0       1,021,360 um2 cells       part_names
+P7     GDS, sign-off           names             +0.086      0          +0.014     0          0       1,021,360 um2 cells       part_signoff
 =====  ======================  ================  ==========  =========  =========  =========  ======  ========================  ====================
 
 The top's runs are given in the following table.
@@ -36,9 +36,11 @@ T1     detailed placement      trial, placed     -0.001        -0.004     -     
 T2     detailed placement      routed base       -0.001        -0.004     -          -           -       52.0% spine utilization   top_ir
 T3     clock tree              routed base       -0.841        -119.3     +0.021     -           -       60.2% spine utilization   top_cts
 T4     global route, stopped   routed base       -             -          -          present     -       -                         top_cts
+T5     clock tree              signed-off P7     -0.264        -1.35      +0.037     16,707 (p)  -       498.96 um spine           top_route
+T6     global route            signed-off P7     -0.024        -          +0.012     0           -       45.5% spine utilization   top_route
 =====  ======================  ================  ============  =========  =========  ==========  ======  ========================  ==================
 
 Run T4 was stopped during the router's overflow-removal passes (21 of 30)
-before it ended, so no overflow figure was printed. The next
-top run starts from the tree's database of T3 and reads the congestion
-report before detailed routing.
+before it ended, so no overflow figure was printed. An overflow marked (p)
+comes from a probe of five overflow passes on the placed database. T6's
+slacks are those of the routing stage's repair, on the routed estimate.

@@ -104,5 +104,13 @@ holds it at 0, and port buffering and repair pass over a net under case
 analysis. Detailed routing was stopped a minute after it started. The
 stage's first hook now lifts the case analysis, buffers the port and lets
 repair build the net's tree (18 buffers on three nets in a trial on the
-tree's database), and its last hook repairs slew and capacitance once more
-on the routed estimate, after the hold buffers and the antenna repair.
+tree's database).
+
+In the next stage the antenna repair found 663 violations, which took 557
+jumpers and 598 diodes, against 62 before the Metal3 adjustment was
+lowered. A last hook then repaired 36 slew, 68 fanout and 26 capacitance
+misses on the routed estimate with 177 buffers, but the incremental routing
+of those nets was still in the router's maze passes after 15 minutes, and
+the stage was stopped. The hook now only reports, and the electrical check
+after detailed routing judges what is left. The stage was run again from the
+tree's database.
