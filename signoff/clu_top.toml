@@ -117,8 +117,8 @@ workload = "test=workload"
 from_ns  = "full_load_start_ns"
 to_ns    = "full_load_end_ns"
 sources.VDD  = [["TopMetal2", 786.0, 11.0], ["TopMetal2", 2358.0, 11.0], ["TopMetal2", 3932.0, 11.0],
-                ["TopMetal2", 786.0, 2555.4], ["TopMetal2", 2358.0, 2555.4], ["TopMetal2", 3932.0, 2555.4]]
+                ["TopMetal2", 786.0, 2676.34], ["TopMetal2", 2358.0, 2676.34], ["TopMetal2", 3932.0, 2676.34]]
 sources.VDDP = [["TopMetal2", 786.0, 91.0], ["TopMetal2", 2358.0, 91.0], ["TopMetal2", 3932.0, 91.0],
-                ["TopMetal2", 786.0, 2475.4], ["TopMetal2", 2358.0, 2475.4], ["TopMetal2", 3932.0, 2475.4]]
+                ["TopMetal2", 786.0, 2596.34], ["TopMetal2", 2358.0, 2596.34], ["TopMetal2", 3932.0, 2596.34]]
 sources.VSS  = [["TopMetal2", 786.0, 46.0], ["TopMetal2", 2358.0, 46.0], ["TopMetal2", 3932.0, 46.0],
-                ["TopMetal2", 786.0, 2520.4], ["TopMetal2", 2358.0, 2520.4], ["TopMetal2", 3932.0, 2520.4]]
+                ["TopMetal2", 786.0, 2641.34], ["TopMetal2", 2358.0, 2641.34], ["TopMetal2", 3932.0, 2641.34]]
