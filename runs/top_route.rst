@@ -114,3 +114,17 @@ of those nets was still in the router's maze passes after 15 minutes, and
 the stage was stopped. The hook now only reports, and the electrical check
 after detailed routing judges what is left. The stage was run again from the
 tree's database.
+
+The stage run again from the tree's database ended at -0.024 ns of setup
+after its repair, and +0.012 ns of hold. Its antenna repair again took 557
+jumpers and 598 diodes, and the closing report on the routed estimate then
+read -5.22 ns of setup (TNS -173 ns) and slews up to 7.3 ns on 352 pins.
+With placement estimates the same database reads -0.215 ns and five slew
+misses of at most 0.18 ns. The worst nets are long ones on small drivers
+that the antenna pass rerouted: a histogram ``nand2_1`` net of 972 um
+(``u_coarse_hist/_05083_``, which also gained a diode) and a clamp
+``and2_1`` that drives ``mode_lane[7]`` 1,294 um to the merge. Detailed
+routing was started on this database so that the top reaches GDS and a
+whole sign-off run; the remedy, repair of slew and capacitance on the
+routed database and an incremental route of the repaired nets, is a
+scripted ECO stage still to be written.
