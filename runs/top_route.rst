@@ -128,3 +128,34 @@ routing was started on this database so that the top reaches GDS and a
 whole sign-off run; the remedy, repair of slew and capacitance on the
 routed database and an incremental route of the repaired nets, is a
 scripted ECO stage still to be written.
+
+Detailed routing
+----------------
+
+Detailed routing on 8 threads (``-droute_end_iter 64``) went from 49,358
+violations after its first pass to 18,013, 16,032, 2,396, 557 and 44, and
+to none in its 14th pass, after 80 minutes. The antenna check after it found
+128 violations, and the flow's antenna repair then routes again; that round
+was still running at the last commit, so the top has no final database, GDS
+or sign-off run yet.
+
+Own checks on the routing stage's netlist
+-----------------------------------------
+
+The netlist of ``5_1_grt.odb`` (``tests/scan/write_netlist.tcl``) has the
+final cells but for the antenna diodes and fill of detailed routing. It was
+checked as follows.
+
+- The four-state run with unknown partition outputs passes: no top output
+  goes unknown.
+- The clamp check fails. Of the 360 clamps left (the top reads no
+  ``credit_index``, so its 20 clamps were removed as unloaded), 27 were
+  upsized to ``sg13g2_and2_2`` by repair, and hold repair put 5 delay cells
+  (``sg13g2_dlygate4sd3_1``) between partition outputs and their clamps. Such
+  a cell sits on the always-on supply with a floating input while the rail is
+  off. The partition-output nets and the clamps need to be kept from repair
+  in the next run. The check now passes the antenna diodes beside the clamps,
+  which have no output pin; with one diode's cell changed to a buffer it
+  fails on that pin.
+- The scan shift check now allows the ten synchronizer stages that the flow
+  keeps out of the chains, by name, and fails on any other flop without scan.

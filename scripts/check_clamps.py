@@ -292,6 +292,13 @@ class Graph:
 # Clamp enable
 # ============================================================
 
+def is_diode(cells, cell_type):
+    cell = cells.get(cell_type)
+    if cell is None or cell["kind"] != "logic" or not cell["pins"]:
+        return False
+    return all(direction == "input" for direction in cell["pins"].values())
+
+
 def enable_cone(graph, cells, bit):
     leaves = set()
     gates = set()
@@ -430,6 +437,7 @@ def check():
         unloaded = 0
         enables = set()
         problems = []
+        diodes = 0
         for name, width in outputs:
             bits = cell["connections"].get(name)
             if bits is None or len(bits) != width:
@@ -452,9 +460,14 @@ def check():
                         problems.append(f"{label} drives nothing")
                     continue
                 good = True
+                reached = 0
                 for sink_name, pin, _ in sinks:
                     sink = graph.cells.get(sink_name)
                     plain = sink_name.replace("\\", "")
+                    # An antenna diode has no output pin and passes no signal
+                    if sink is not None and is_diode(cells, sink["type"]):
+                        diodes += 1
+                        continue
                     match = CLAMP_NAME.match(plain)
                     if sink is None or sink["type"] != CLAMP_CELL or not match or int(match.group(1)) != index:
                         kind = sink["type"] if sink else "top port"
@@ -474,7 +487,10 @@ def check():
                         good = False
                         continue
                     enables.add(other_bit)
-                if good:
+                    reached += 1
+                if good and not reached:
+                    problems.append(f"{label} reaches no clamp")
+                elif good:
                     clamped += 1
         total = sum(width for _, width in outputs)
         for problem in problems[:20]:
@@ -484,7 +500,7 @@ def check():
         detail = f"{clamped} of {total} output bits clamped"
         if unloaded:
             detail += f", {unloaded} unloaded ({', '.join(args.allow_unloaded)})"
-        detail += f", enable on {len(enables)} net(s)"
+        detail += f", enable on {len(enables)} net(s), {diodes} antenna diode(s) beside them"
         report(not problems and clamped + unloaded == total, f"{instance}: {detail}")
 
     print("CLAMPS PASS" if not failures else "CLAMPS FAIL")

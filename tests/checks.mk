@@ -80,7 +80,9 @@ fourstate: $(CHECKS_QDELAY) $(if $(FOURSTATE_NETLIST),,$(CHECKS_DIR)/fourstate/r
 # Clamp structure
 # ============================================================
 
-# The top's final netlist once it exists, else its synthesised one
+# The top's final netlist once it exists, else its synthesised one. The top
+# reads no partition's credit_index, so the flow removes those clamps and the
+# partition pins are left without loads.
 CLAMP_NETLIST ?= $(firstword $(wildcard $(TOP_NETLIST_DIR)/6_final.v $(TOP_NETLIST_DIR)/1_2_yosys.v \
                                         $(TOP_NETLIST_DIR)/1_synth.v))
 
@@ -88,7 +90,8 @@ clamp-check:
 	@test -n "$(CLAMP_NETLIST)" && test -s "$(CLAMP_NETLIST)" \
 	  || { echo "FAIL missing netlist of clu_top under $(TOP_NETLIST_DIR)"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)/clamps
-	$(PYTHON) scripts/check_clamps.py $(CLAMP_NETLIST) --liberty $(CHECKS_LIB) --work $(CHECKS_DIR)/clamps
+	$(PYTHON) scripts/check_clamps.py $(CLAMP_NETLIST) --liberty $(CHECKS_LIB) --work $(CHECKS_DIR)/clamps \
+	  --allow-unloaded credit_index
 
 # ============================================================
 # Scan shift
@@ -96,6 +99,7 @@ clamp-check:
 
 # SCAN_LEVEL = part shifts the partition's four chains, SCAN_LEVEL = top the
 # top's twenty, with the partition's netlist in each of u_part0 to u_part3.
+# The flow keeps the top's ten synchronizer stages out of the chains.
 SCAN_LEVEL          ?= part
 PART_FINAL_NETLIST  := $(PART_NETLIST_DIR)/6_final.v
 PART_PLACED_NETLIST := $(CHECKS_DIR)/scan/clu_part_3_place.v
@@ -117,7 +121,8 @@ SCAN_MODELS   := $(CHECKS_SRAM)/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
                  $(CHECKS_SRAM)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 SCAN_NETLISTS  = $(if $(filter top,$(SCAN_LEVEL)),$(TOP_FINAL_NETLIST)) $(SCAN_PART_NETLIST)
 SCAN_ARGS      = $(if $(filter top,$(SCAN_LEVEL)), \
-                   --top clu_top --chains 20 --clock clk pclk --high test_mode scan_en rst_n presetn, \
+                   --top clu_top --chains 20 --clock clk pclk --high test_mode scan_en rst_n presetn \
+                   --unscanned '_sync/(meta|q)\$$' '_reset/(meta|held)\$$', \
                    --top clu_part --chains 4 --clock clk --high test_mode scan_en rst_n)
 
 scan-sim: $(CHECKS_QDELAY) $(if $(filter $(PART_PLACED_NETLIST),$(SCAN_PART_NETLIST)),$(PART_PLACED_NETLIST))

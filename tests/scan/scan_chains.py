@@ -18,6 +18,7 @@ trace the top's chains through the partitions.
 """
 
 import argparse
+import re
 import itertools
 import os
 import sys
@@ -207,7 +208,7 @@ def clock_root(netlist, bit, limit=200):
     return None
 
 
-def trace(netlist, chains):
+def trace(netlist, chains, unscanned):
     ports = netlist.module["ports"]
     scan_in = ports["scan_in"]["bits"]
     scan_out = ports["scan_out"]["bits"]
@@ -216,8 +217,13 @@ def trace(netlist, chains):
     all_flops = {name for name in netlist.graph.cells if scan_flop(netlist, name)}
     other_flops = [name for name in netlist.graph.cells
                    if netlist.model(name) and netlist.model(name)["kind"] == "flop" and name not in all_flops]
-    print(f"INFO {len(all_flops)} scan flops, {len(other_flops)} flops without scan")
-    report(not other_flops, f"every flop is a scan flop ({len(other_flops)} are not)")
+    kept = [name for name in other_flops if any(re.search(pattern, name.replace("\\", "")) for pattern in unscanned)]
+    print(f"INFO {len(all_flops)} scan flops, {len(other_flops)} flops without scan, "
+          f"{len(kept)} of them synchronizer stages that the flow keeps out of the chains")
+    stray = [name for name in other_flops if name not in kept]
+    for name in stray[:10]:
+        print(f"FAIL {name.replace(chr(92), '')} is not a scan flop")
+    report(not stray, f"every flop but the synchronizer stages is a scan flop ({len(stray)} are not)")
     table = []
     chained = set()
     for chain in range(min(chains, len(scan_in), len(scan_out))):
@@ -326,6 +332,8 @@ def main():
     parser.add_argument("--high", nargs="+", required=True, help="ports held at 1 during the shift")
     parser.add_argument("--setup", required=True, help="include file written for scan_tb.sv")
     parser.add_argument("--work", help="folder for the intermediate files")
+    parser.add_argument("--unscanned", nargs="*", default=[], metavar="REGEX",
+                        help="flat names of synchronizer stages that the flow leaves out of the chains")
     args = parser.parse_args()
 
     try:
@@ -341,7 +349,7 @@ def main():
             raise NetlistError(f"{args.top} lacks ports {missing or ['scan_in', 'scan_out']}")
         netlist = Netlist(module, cells, set(args.high))
         print(f"INFO {args.top}: {len(netlist.graph.cells)} cells after flattening")
-        table = trace(netlist, args.chains)
+        table = trace(netlist, args.chains, args.unscanned)
         write_setup(args.setup, args.top, netlist, table, set(args.clock), set(args.high))
     except NetlistError as error:
         print(f"FAIL {error}")
