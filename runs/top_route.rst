@@ -135,9 +135,10 @@ Detailed routing
 Detailed routing on 8 threads (``-droute_end_iter 64``) went from 49,358
 violations after its first pass to 18,013, 16,032, 2,396, 557 and 44, and
 to none in its 14th pass, after 80 minutes. The antenna check after it found
-128 violations, and the flow's antenna repair then routes again; that round
-was still running at the last commit, so the top has no final database, GDS
-or sign-off run yet.
+128 violations. The flow's antenna repair and a new detailed route brought
+them to 20, then to 6, each round ending without routing violations in 13 to
+15 passes and about 25 minutes. The third round was still routing at the
+last commit, so the top has no final database, GDS or sign-off run yet.
 
 Own checks on the routing stage's netlist
 -----------------------------------------
@@ -159,3 +160,18 @@ checked as follows.
   fails on that pin.
 - The scan shift check now allows the ten synchronizer stages that the flow
   keeps out of the chains, by name, and fails on any other flop without scan.
+
+Next
+----
+
+- Keep the partition-output nets and their clamps out of repair from the
+  floorplan on, so that no buffer, delay cell or resized clamp sits on the
+  always-on side of an unpowered output.
+- Repair slew and capacitance on the routed database in a scripted ECO stage,
+  and route only the repaired nets again.
+- Cut the antenna rounds: the lower Metal3 adjustment gave long Metal3 runs,
+  663 antenna violations at global routing and three rounds after detailed
+  routing.
+- Then the final database, GDS, the whole sign-off run, flat timing and the
+  top's scan shift on the final netlists. The shift simulation of the routing
+  netlist (336,402 cells flat in Icarus) had not printed after an hour.
