@@ -160,6 +160,10 @@ checked as follows.
   fails on that pin.
 - The scan shift check now allows the ten synchronizer stages that the flow
   keeps out of the chains, by name, and fails on any other flop without scan.
+  With the partition's final netlist in its four places, the trace found the
+  20 chains (16 of 1,395 or 1,396 flops through the partitions, three of
+  3,112 or 3,113 on ``clk`` and one of 49 on ``pclk``), and the Icarus shift
+  of 6,290 cycles passed on every chain after 61 minutes (``SCAN PASS``).
 
 Next
 ----
@@ -174,4 +178,32 @@ Next
   routing.
 - Then the final database, GDS, the whole sign-off run, flat timing and the
   top's scan shift on the final netlists. The shift simulation of the routing
-  netlist (336,402 cells flat in Icarus) had not printed after an hour.
+  netlist (336,402 cells flat in Icarus) takes about an hour.
+
+Run T7
+------
+
+The following changes went into run T7, which started again from the
+floorplan.
+
+- ``flow/clu_top/floorplan.tcl`` marks the 380 partition-output nets and the
+  360 clamps that they drive as dont_touch, so that repair neither resizes a
+  clamp nor puts a cell ahead of one. Repair can't buffer a net whose loads
+  are held (RSZ-3006 in the first try, in placement), so each run of eight
+  clamps along a partition's pins gets an enable buffer of its own (12 per
+  partition), and repair buffers the enable trunks to them.
+- The global routing stage's stock antenna repair is off.
+  ``flow/clu_top/post_global_route.tcl`` repairs antennas with diodes
+  alone (``-diode_only``) and a ratio margin of 30%, after the stage's own
+  timing repair, so that no net is rerouted to a higher layer. Before that
+  it lifts the dont_touch marks, since a held net refuses a diode
+  (ODB-0373).
+- Top runs use 8 threads, as detailed routing of T6 did.
+
+Placement ended at -0.039 ns (TNS -0.4 ns after the placement repair, 19
+endpoints), and its report at -0.055 ns. After the tree and gate balancing
+the partitions' registers came within 0.17 ns of the top's (u_part1 at
+0.118 ns, against 0.33 ns in T6), and the repair after the tree ended at
+-0.315 ns of setup (TNS -0.849 ns, against -5.4 ns in T6) and +0.049 ns of
+hold, with 1,854 hold buffers.
+

@@ -122,3 +122,12 @@ sources.VDDP = [["TopMetal2", 786.0, 91.0], ["TopMetal2", 2358.0, 91.0], ["TopMe
                 ["TopMetal2", 786.0, 2596.34], ["TopMetal2", 2358.0, 2596.34], ["TopMetal2", 3932.0, 2596.34]]
 sources.VSS  = [["TopMetal2", 786.0, 46.0], ["TopMetal2", 2358.0, 46.0], ["TopMetal2", 3932.0, 46.0],
                 ["TopMetal2", 786.0, 2641.34], ["TopMetal2", 2358.0, 2641.34], ["TopMetal2", 3932.0, 2641.34]]
+
+# ------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------
+
+# The top runs the kit's main rules, as a release run over 10,000 cells does.
+# The partition's own run holds its GDS to the extra rules as well.
+[decks]
+extra_rules = false

@@ -133,6 +133,10 @@ export TOP_PART_LATENCY_LIB    = $(TOP_PART_VIEWS)/clu_part_slow.lib
 
 export PRE_GLOBAL_ROUTE_TCL    = $(TOP_FLOW)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/post_global_route.tcl
+# post_global_route.tcl repairs antennas with diodes alone
+export SKIP_ANTENNA_REPAIR     = 1
+# The routed database is repaired on its extracted wiring
+export POST_DETAIL_ROUTE_TCL   = $(TOP_FLOW)/eco.tcl
 
 # Plain fill only, since decap cells break M1.b on this kit
 export FILL_CELLS              = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
@@ -149,3 +153,4 @@ $(TOP_STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(FASTROUTE_TCL)
 $(TOP_STAGE_RESULTS)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL)
 $(TOP_STAGE_RESULTS)/4_1_cts.odb: $(POST_CTS_TCL)
 $(TOP_STAGE_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) $(FASTROUTE_TCL)
+$(TOP_STAGE_RESULTS)/5_2_route.odb: $(POST_DETAIL_ROUTE_TCL)

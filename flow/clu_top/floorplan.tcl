@@ -184,7 +184,12 @@ set band  [expr {11 * $row_h}]
 set reserved {}
 
 # Clamps at each partition's pin cluster, the cells loaded by its outputs
+# Repair keeps off the clamps and the nets into them. In run T6 it upsized
+# 27 clamps and put 5 hold delay cells ahead of clamps, each on the
+# always-on supply with an input that floats while the rail is off.
 set clamped {}
+set held_nets 0
+set held_clamps 0
 foreach inst $parts {
   set loads {}
   set xmin $die_w
@@ -195,6 +200,8 @@ foreach inst $parts {
     set xmin [expr {min($xmin, [$box xMin])}]
     set xmax [expr {max($xmax, [$box xMax])}]
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    [$iterm getNet] setDoNotTouch 1
+    incr held_nets
     foreach load [[$iterm getNet] getITerms] {
       if {[$load getInst] ne $inst && [$load isInputSignal]} {
         lappend loads [$load getInst]
@@ -202,6 +209,57 @@ foreach inst $parts {
     }
   }
   set loads [lsort -unique $loads]
+  set clamps $loads
+
+  # Clamp enables
+  # Repair can't buffer a net into held clamps (RSZ-3006, run T7), so each
+  # run of eight clamps along the pins gets an enable buffer of its own, and
+  # repair buffers the enable's trunk to those buffers.
+  set runs [dict create]
+  foreach load $loads {
+    set pin_x 0
+    set enable ""
+    foreach iterm [$load getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL"} continue
+      if {[$net isDoNotTouch]} {
+        foreach pin [$net getITerms] {
+          if {[$pin getInst] eq $inst} { set pin_x [[$pin getBBox] xMin] }
+        }
+      } else {
+        set enable $iterm
+      }
+    }
+    if {$enable eq ""} {
+      utl::error FLW 905 "Clamp [$load getName] has no enable input."
+    }
+    dict lappend runs [[$enable getNet] getName] [list $pin_x $enable]
+  }
+  set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+  set count 0
+  dict for {trunk pins} $runs {
+    set pins [lsort -integer -index 0 $pins]
+    for {set first 0} {$first < [llength $pins]} {incr first 8} {
+      set name "[$inst getName]_clamp_enable_$count"
+      set buffer [odb::dbInst_create $block $buffer_master $name]
+      set net [odb::dbNet_create $block $name]
+      [$buffer findITerm A] connect [$block findNet $trunk]
+      [$buffer findITerm X] connect $net
+      foreach entry [lrange $pins $first [expr {$first + 7}]] {
+        set enable [lindex $entry 1]
+        $enable disconnect
+        $enable connect $net
+      }
+      $net setDoNotTouch 1
+      lappend loads $buffer
+      incr count
+    }
+  }
+  puts "Floorplan: [$inst getName] clamp enables on $count buffers"
+  foreach clamp $clamps {
+    $clamp setDoNotTouch 1
+  }
+  incr held_clamps [llength $clamps]
   set xmin [expr {($xmin / $site_w) * $site_w}]
   set xmax [expr {(($xmax + $site_w - 1) / $site_w) * $site_w}]
   if {[$inst getOrient] eq "R0"} {
@@ -213,6 +271,7 @@ foreach inst $parts {
   lappend reserved $box
   lappend clamped {*}$loads
 }
+utl::info FLW 985 "Held from repair: $held_nets partition-output nets, $held_clamps clamps."
 
 # Data flow from west to east
 # The histogram alone is two fifths of the top's cell area, so the west

@@ -49,7 +49,12 @@ proc place_diode {block diode net x y index} {
   set inst [odb::dbInst_create $block $diode "part_diode_$index"]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+
+  # The partition-output nets are held from repair, not from the diodes
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$inst findITerm A] connect $net
+  $net setDoNotTouch $held
 }
 
 # ------------------------------------------------------------

@@ -7,7 +7,7 @@ TOP_BUILD     ?= $(abspath $(BUILD))/clu_top
 TOP_CONFIG    := $(abspath flow/clu_top/config.mk)
 TOP_RESULTS    = $(TOP_BUILD)/results/ihp-sg13g2/clu_top/base
 TOP_LOGS       = $(TOP_BUILD)/logs/ihp-sg13g2/clu_top/base
-TOP_CORES     := 4
+TOP_CORES     := 8
 TOP_PLATFORM  := $(FLOW_HOME)/platforms/ihp-sg13g2
 TOP_SRAM      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 

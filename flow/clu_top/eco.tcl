@@ -1,0 +1,127 @@
+# ============================================================
+# eco.tcl
+# Repair of the routed top on its extracted wiring
+# ============================================================
+
+# Sourced after detailed routing and its antenna rounds, in the same
+# session. Loaded again from 5_2_route.odb, the routing stops the router on
+# wires that it can't read back (DRT-1010 on pin access wires, tried on the
+# partition's database), while the router of this session knows its own
+# wires. Nets that the repair changes are routed again, and the rest of the
+# wiring stays as it was.
+set block [ord::get_db_block]
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_before_eco.odb
+
+# ------------------------------------------------------------
+# Extraction
+# ------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_route.spef
+read_spef $::env(RESULTS_DIR)/5_2_route.spef
+
+puts "Routed, before repair"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# ------------------------------------------------------------
+# Clamps held
+# ------------------------------------------------------------
+
+# As from the floorplan on, repair keeps off the partition-output nets and
+# the cells that they drive.
+set held 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+    $net setDoNotTouch 1
+    foreach load [$net getITerms] {
+      if {[$load getInst] ne $inst} {
+        [$load getInst] setDoNotTouch 1
+      }
+    }
+    incr held
+  }
+}
+utl::info FLW 987 "Held from repair: $held partition-output nets and their loads."
+
+# ------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------
+
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [llength [$net getITerms]]
+}
+
+# The route stage drops the placement and tree stages' repair settings, so
+# their margins are given here.
+global_route -start_incremental
+repair_design -verbose
+repair_timing -setup_margin 0.05 -hold_margin 0.05 -repair_tns 20 -verbose
+detailed_placement
+utl::info FLW 988 "Placement violations after repair: [check_placement -verbose]."
+
+# Nets whose pins were added, removed, resized or moved lose their wires
+set changed [dict create]
+foreach inst [$block getInsts] {
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $cells_before [$inst getName]] && [dict get $cells_before [$inst getName]] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]} {
+    dict set changed $name $net
+  }
+}
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 989 "Nets routed again after repair: [dict size $changed]."
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# The antenna repair below connects diodes, which a held net refuses
+# (ODB-0373), so the hold ends with the repair.
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+
+# ------------------------------------------------------------
+# Detailed routing of the changed nets
+# ------------------------------------------------------------
+
+if {[dict size $changed]} {
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt \
+                    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+  detailed_route {*}$route_args
+
+  set rounds 0
+  while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr rounds
+  }
+}
