@@ -125,3 +125,19 @@ if {[dict size $changed]} {
     incr rounds
   }
 }
+
+# ------------------------------------------------------------
+# Net names
+# ------------------------------------------------------------
+
+# Verilog can't hold a net and an instance of one name, and run T7 gave its
+# clamp enable buffers' output nets their buffers' names.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+utl::info FLW 990 "Nets renamed apart from instances: $renamed."
+

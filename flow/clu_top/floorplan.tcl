@@ -242,7 +242,7 @@ foreach inst $parts {
     for {set first 0} {$first < [llength $pins]} {incr first 8} {
       set name "[$inst getName]_clamp_enable_$count"
       set buffer [odb::dbInst_create $block $buffer_master $name]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block "${name}_net"]
       [$buffer findITerm A] connect [$block findNet $trunk]
       [$buffer findITerm X] connect $net
       foreach entry [lrange $pins $first [expr {$first + 7}]] {
