@@ -31,8 +31,9 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # Clamps held
 # ------------------------------------------------------------
 
-# As from the floorplan on, repair keeps off the partition-output nets and
-# the cells that they drive.
+# As from the floorplan on, repair keeps off the partition-output nets, the
+# cells that they drive and the nets into those cells, since repair stops on
+# a net whose loads it may not touch (RSZ-3006).
 set held 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -41,8 +42,13 @@ foreach inst [$block getInsts] {
     if {![$iterm isOutputSignal] || $net eq "NULL"} continue
     $net setDoNotTouch 1
     foreach load [$net getITerms] {
-      if {[$load getInst] ne $inst} {
-        [$load getInst] setDoNotTouch 1
+      set cell [$load getInst]
+      if {$cell eq $inst} continue
+      $cell setDoNotTouch 1
+      foreach pin [$cell getITerms] {
+        if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+          [$pin getNet] setDoNotTouch 1
+        }
       }
     }
     incr held
