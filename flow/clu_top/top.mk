@@ -101,6 +101,18 @@ top-route: top-grt
 	TOP_ODB=$(TOP_RESULTS)/6_final.odb TOP_DEF=$(TOP_RESULTS)/6_final.def TOP_IMAGE=$(TOP_BUILD)/clu_top_routed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(TOP_CORES) -exit flow/clu_top/snapshot.tcl
 
+# The routed database as it stood before the repair of its wiring
+# (5_2_route_before_eco.odb, written by eco.tcl), finished as a variant of its own
+TOP_UNREPAIRED = $(TOP_BUILD)/results/ihp-sg13g2/clu_top/unrepaired
+.PHONY: top-unrepaired
+top-unrepaired:
+	mkdir -p $(TOP_UNREPAIRED)
+	cp $(TOP_RESULTS)/5_2_route_before_eco.odb $(TOP_UNREPAIRED)/5_2_route.odb
+	cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_RESULTS)/1_2_yosys.v $(TOP_UNREPAIRED)/
+	$(ORFS_TOP) FLOW_VARIANT=unrepaired do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	TOP_ODB=$(TOP_UNREPAIRED)/6_final.odb TOP_DEF=$(TOP_UNREPAIRED)/6_final.def TOP_IMAGE=$(TOP_BUILD)/clu_top_unrepaired.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(TOP_CORES) -exit flow/clu_top/snapshot.tcl
+
 # Static drop at the sizing load, typical corner, of the placed database or
 # of a later stage (TOP_DROP_STAGE=4_cts)
 TOP_DROP_STAGE ?= 3_place
