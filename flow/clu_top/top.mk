@@ -109,6 +109,7 @@ top-unrepaired:
 	mkdir -p $(TOP_UNREPAIRED)
 	cp $(TOP_RESULTS)/5_2_route_before_eco.odb $(TOP_UNREPAIRED)/5_2_route.odb
 	cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_RESULTS)/1_2_yosys.v $(TOP_UNREPAIRED)/
+	NET_NAMES_ODB=$(TOP_UNREPAIRED)/5_2_route.odb openroad -no_init -exit flow/clu_top/net_names.tcl
 	$(ORFS_TOP) FLOW_VARIANT=unrepaired do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 	TOP_ODB=$(TOP_UNREPAIRED)/6_final.odb TOP_DEF=$(TOP_UNREPAIRED)/6_final.def TOP_IMAGE=$(TOP_BUILD)/clu_top_unrepaired.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(TOP_CORES) -exit flow/clu_top/snapshot.tcl
