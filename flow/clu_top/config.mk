@@ -35,6 +35,10 @@ export ADDITIONAL_SLOW_LIBS    = $(TOP_PART_VIEWS)/clu_part_slow.lib
 export ADDITIONAL_FAST_LIBS    = $(TOP_PART_VIEWS)/clu_part_fast.lib
 export CORNERS                 = slow fast
 
+# The partition's layout goes into the top's GDS
+TOP_PART_GDS ?= $(PROJECT_ROOT)/build/clu_part/results/ihp-sg13g2/clu_part/base/6_final.gds
+export ADDITIONAL_GDS          = $(TOP_PART_GDS)
+
 # ------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------
