@@ -13,6 +13,7 @@ create_clock -name clk  -period 8.333  [get_ports clk]
 create_clock -name pclk -period 33.333 [get_ports pclk]
 
 source [file join $constraints clu_top_common.sdc]
+source [file join $constraints clu_top_async.sdc]
 source [file join $constraints clu_top_ports.sdc]
 
 # ------------------------------------------------------------

@@ -23,4 +23,5 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 source [file join $constraints clu_top_common.sdc]
+source [file join $constraints clu_top_async.sdc]
 source [file join $constraints clu_top_ports.sdc]

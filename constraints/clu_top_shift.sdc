@@ -24,6 +24,10 @@ set_case_analysis 1 [get_ports scan_en]
 
 source [file join $constraints clu_top_common.sdc]
 
+# The bounds of clu_top_async.sdc stay out of shift. Test mode passes rst_n
+# and presetn straight to the registers' reset pins, so the tester drives
+# them, and vddp_good, as shift-clock inputs within the port budget below.
+
 # ------------------------------------------------------------
 # Every port, 40% of the shift period
 # ------------------------------------------------------------

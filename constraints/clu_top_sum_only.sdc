@@ -50,4 +50,5 @@ while {[llength $pending]} {
 set_case_analysis 0 $clamp_register
 
 source [file join $constraints clu_top_common.sdc]
+source [file join $constraints clu_top_async.sdc]
 source [file join $constraints clu_top_ports.sdc]

@@ -74,6 +74,20 @@ stage  = "layout"
 reason = "the flow swaps the top's registers for scan flops and stitches chains 16 to 19 after placement"
 
 # ------------------------------------------------------------
+# Inputs left unread
+# ------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["paddr[0]", "paddr[1]", "pwdata[1]", "pwdata[2]", "pwdata[3]", "pwdata[4]", "pwdata[5]",
+          "pwdata[6]", "pwdata[7]", "pwdata[8]", "pwdata[9]", "pwdata[10]", "pwdata[11]",
+          "pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]",
+          "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]",
+          "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]",
+          "pwdata[30]", "pwdata[31]"]
+reason = "APB addresses 32-bit words, so paddr[1:0] is ignored, and CTRL bit 0 and FLAGS bit 0 are the only writable bits"
+
+# ------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------
 
