@@ -16,6 +16,7 @@ parser.add_argument("image", help="PNG to write")
 parser.add_argument("--supply", type=float, default=1.2, help="nominal supply, V")
 parser.add_argument("--ground", action="store_true", help="the net is a ground, so the drop is the rise above 0 V")
 parser.add_argument("--pixel", type=float, default=5.0, help="um per pixel")
+parser.add_argument("--dot", type=int, default=0, help="pixels drawn round each pin, for nets with few pins")
 arguments = parser.parse_args()
 
 # ------------------------------------------------------------
@@ -30,14 +31,20 @@ with open(arguments.voltages) as table:
         points.append((float(row["X location"]), float(row["Y location"]), drop * 1000.0))
 points = numpy.array(points)
 
-width = int(points[:, 0].max() / arguments.pixel) + 1
-height = int(points[:, 1].max() / arguments.pixel) + 1
+# The picture spans the pins' extent, with a margin for the dots
+low = points[:, :2].min(axis=0)
+high = points[:, :2].max(axis=0)
+dot = arguments.dot
+width = int((high[0] - low[0]) / arguments.pixel) + 1 + 2 * dot
+height = int((high[1] - low[1]) / arguments.pixel) + 1 + 2 * dot
 drops = numpy.full((height, width), numpy.nan)
-columns = (points[:, 0] / arguments.pixel).astype(int)
-rows = height - 1 - (points[:, 1] / arguments.pixel).astype(int)
+columns = ((points[:, 0] - low[0]) / arguments.pixel).astype(int) + dot
+rows = height - 1 - dot - ((points[:, 1] - low[1]) / arguments.pixel).astype(int)
 for row, column, drop in zip(rows, columns, points[:, 2]):
-    if numpy.isnan(drops[row, column]) or drop > drops[row, column]:
-        drops[row, column] = drop
+    for y in range(row - dot, row + dot + 1):
+        for x in range(column - dot, column + dot + 1):
+            if numpy.isnan(drops[y, x]) or drop > drops[y, x]:
+                drops[y, x] = drop
 
 # ------------------------------------------------------------
 # Blue (no drop) to red (worst drop), black where no pin lies

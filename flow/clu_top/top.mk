@@ -126,10 +126,11 @@ TOP_EARLY = $(firstword $(wildcard $(TOP_RESULTS)/3_place.odb) $(TOP_RESULTS)/1_
 top-early:
 	signoff run signoff/clu_top.toml --early $(TOP_EARLY)
 
-# Drop maps of the three supplies from the top's sign-off run, written to doc/img
+# Drop maps of the three supplies from the top's sign-off run, written to doc/img.
+# VDDP reaches the top's analysis only at the four partitions' pins.
 TOP_IR_DIR ?= $(abspath $(BUILD))/signoff/clu_top/ir
 .PHONY: top-ir-maps
 top-ir-maps:
 	$(PYTHON) flow/clu_part/ir_map.py $(TOP_IR_DIR)/VDD.voltage.csv doc/img/clu_top_ir_vdd.png
-	$(PYTHON) flow/clu_part/ir_map.py $(TOP_IR_DIR)/VDDP.voltage.csv doc/img/clu_top_ir_vddp.png
+	$(PYTHON) flow/clu_part/ir_map.py $(TOP_IR_DIR)/VDDP.voltage.csv doc/img/clu_top_ir_vddp.png --pixel 10 --dot 12
 	$(PYTHON) flow/clu_part/ir_map.py $(TOP_IR_DIR)/VSS.voltage.csv doc/img/clu_top_ir_vss.png --ground
