@@ -38,6 +38,7 @@ T3     clock tree              routed base       -0.841        -119.3     +0.021
 T4     global route, stopped   routed base       -             -          -          present     -       -                         top_cts
 T5     clock tree              signed-off P7     -0.264        -1.35      +0.037     16,707 (p)  -       498.96 um spine           top_route
 T6     detailed route          signed-off P7     -0.024        -          +0.012     0           0       45.5% spine utilization   top_route
+T7     GDS, sign-off           signed-off P7     -5.633 (s)    -1,428     -0.156     0           0       1.105 mm2 cells           top_signoff
 =====  ======================  ================  ============  =========  =========  ==========  ======  ========================  ==================
 
 Run T4 was stopped during the router's overflow-removal passes (21 of 30)
@@ -45,4 +46,6 @@ before it ended, so no overflow figure was printed. An overflow marked (p)
 comes from a probe of five overflow passes on the placed database. T6's
 slacks are those of the global routing stage's repair, on the routed
 estimate, and its DRC count is the detailed router's before the antenna
-rounds that follow it.
+rounds that follow it. T7's figures marked (s) come from the sign-off
+command's run on its routed database before the repair of its routed wiring
+(variant unrepaired); the repair was still routing at the record's commit.

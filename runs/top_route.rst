@@ -165,8 +165,8 @@ checked as follows.
   3,112 or 3,113 on ``clk`` and one of 49 on ``pclk``), and the Icarus shift
   of 6,290 cycles passed on every chain after 61 minutes (``SCAN PASS``).
 
-Next
-----
+Steps taken from run T6
+-----------------------
 
 - Keep the partition-output nets and their clamps out of repair from the
   floorplan on, so that no buffer, delay cell or resized clamp sits on the
@@ -206,4 +206,67 @@ the partitions' registers came within 0.17 ns of the top's (u_part1 at
 0.118 ns, against 0.33 ns in T6), and the repair after the tree ended at
 -0.315 ns of setup (TNS -0.849 ns, against -5.4 ns in T6) and +0.049 ns of
 hold, with 1,854 hold buffers.
+
+Global routing converged without overflow after 19 of its extra passes
+(T6 took 18). Its repair ended at -0.117 ns of setup (7 endpoints below
+zero) and -0.071 ns of hold on scan data pins at the fast corner, where hold
+repair undid its own buffers. The incremental routing of the repaired nets
+then detoured through the histogram's part of the spine, and the hook's
+first report read -1.309 ns (TNS -18.5 ns) with slews up to 4.0 ns.
+
+The diode repair then found 687 antenna violations and inserted 1,772
+diodes in four rounds (1,357, 310, 89 and 16), after which the router's
+check found none. The diodes loaded some long nets heavily: the stage's last
+report read -2.10 ns of setup (TNS -29.8 ns), 423 electrical misses, slews
+up to 9.1 ns on a write queue's ``wr_data[55]`` net that carries several
+diodes, and a fanout of 44 on one buffer. These go to the repair of the
+routed database, ``flow/clu_top/eco.tcl``, which runs in the detailed
+routing stage's session after its antenna rounds. It extracts the wiring,
+repairs slew, capacitance, fanout, setup and hold with the clamps held again,
+and routes the changed nets in the same session. A database loaded again
+from ``5_2_route.odb`` stopped the router on wires that it wrote itself
+(DRT-1010, 31 pin access wires, tried on the partition's routed database);
+in the session that routed them, the same steps repaired and routed 40 nets
+of the partition, with two antenna rounds, in 24 minutes.
+
+Detailed routing on 8 threads went from 48,643 violations after its first
+pass to 17,450, 15,921, 3,053, 1,231 and 620, held at 41 in its 12th and 13th
+passes, where Metal2 spacing and shorts crowded at x = 1,945 um, y = 1,275 to
+1,350 um in the histogram, and ended without violations in its 17th pass,
+about 75 minutes in. Its antenna check then found 80 violations (128 in T6).
+The first repair round took 106 diodes and 33 minutes of routing, the second
+one diode and 4 minutes, after which none were left.
+
+Routed database before its repair
+---------------------------------
+
+``eco.tcl`` first writes the routed database as it stands
+(``5_2_route_before_eco.odb``). On its extracted wiring that database reads
+-4.452 ns of setup (TNS -652.7 ns) at the slow corner and -0.140 ns of hold,
+with slews up to 7.1 ns on histogram nets that carry antenna diodes. The
+database was finished as the variant ``unrepaired`` (``make
+top-unrepaired``: nets renamed apart from instances, fill, final report and
+GDS with the partition's layout) while the repair went on, so that the
+whole sign-off run could start on a routed top.
+
+The whole sign-off run on that variant is in run record top_signoff. It
+ended ``SIGNOFF OPEN`` with drc, lvs, antenna and routing clean, and slack,
+electrical, clocks and levels open.
+
+The repair in the base variant rerouted its 4,593 changed nets: the router's
+first pass on them reported 101,198 violations and its second 49,473, and
+the routing was still running at this record's commit.
+
+Next steps
+----------
+
+- Finish the repaired database, run the whole sign-off on it and compare it
+  with the unrepaired one.
+- Repair after global routing on nets loaded by antenna diodes before
+  detailed routing, so that the routed database starts nearer closure: the
+  diode-only repair put up to 44 loads on one net.
+- Buffer the 12 scan ports that meet logic directly, and balance the 4 port
+  registers of ``u_cell_rx`` that sit 0.6 ns after the mean arrival.
+- Hold on the cell link's inputs (-0.156 ns) needs the port paths in the
+  flow's hold repair.
 

@@ -129,7 +129,13 @@ read_sdc $sdc
 
 # A final netlist holds its clock trees. A synthesised one has none, and its
 # clocks stay ideal.
+# The port budgets refer to the registers' mean clock arrival, which the SDC
+# measures as it is read. Read once, with ideal clocks, it put every port's
+# delay at time 0 and hold on port paths read about one clock latency short
+# (-2.3 ns at fast), so the SDC is read again over propagated clocks.
 if {$parasitics ne "none"} {
+  set_propagated_clock [all_clocks]
+  read_sdc $sdc
   set_propagated_clock [all_clocks]
 }
 
