@@ -48,4 +48,5 @@ slacks are those of the global routing stage's repair, on the routed
 estimate, and its DRC count is the detailed router's before the antenna
 rounds that follow it. T7's figures marked (s) come from the sign-off
 command's run on its routed database before the repair of its routed wiring
-(variant unrepaired); the repair was still routing at the record's commit.
+(variant unrepaired); the repair was stopped while its routing failed to
+converge.

@@ -253,15 +253,19 @@ The whole sign-off run on that variant is in run record top_signoff. It
 ended ``SIGNOFF OPEN`` with drc, lvs, antenna and routing clean, and slack,
 electrical, clocks and levels open.
 
-The repair in the base variant rerouted its 4,593 changed nets: the router's
-first pass on them reported 101,198 violations and its second 49,473, and
-the routing was still running at this record's commit.
+The repair in the base variant sent its 4,593 changed nets back to the
+router. Its passes reported 101,198, 49,473, 45,325 and 39,569 violations,
+the last one 35 minutes long, against 48,643 to 3,053 in the first four
+passes of the whole top's routing. The changed nets had to find room among
+fixed wires in the crowded histogram, and the run was stopped after 90
+minutes of routing. ``flow/clu_top/config.mk`` now runs ``eco.tcl`` only
+with ``TOP_ECO = 1``, so that the flow's top is the routed database that
+was signed off. The repair has to come before detailed routing, where the
+router still places every net.
 
 Next steps
 ----------
 
-- Finish the repaired database, run the whole sign-off on it and compare it
-  with the unrepaired one.
 - Repair after global routing on nets loaded by antenna diodes before
   detailed routing, so that the routed database starts nearer closure: the
   diode-only repair put up to 44 loads on one net.

@@ -108,8 +108,9 @@ levels        the partition's own run is OPEN on its size.
 The slack and electrical misses are those that the repair of the routed
 database is for. On the flow's extraction it started from -4.452 ns, and its
 repair (419 buffers for 131 slew, 136 fanout and 286 capacitance misses, 685
-cells resized, 135 hold buffers) put 4,593 nets back to the router; that
-routing was still running at this record's commit.
+cells resized, 135 hold buffers) put 4,593 nets back to the router, which
+had not converged after 90 minutes, and the run was stopped (run record
+top_route).
 
 Figures
 -------

@@ -139,8 +139,14 @@ export PRE_GLOBAL_ROUTE_TCL    = $(TOP_FLOW)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/post_global_route.tcl
 # post_global_route.tcl repairs antennas with diodes alone
 export SKIP_ANTENNA_REPAIR     = 1
-# The routed database is repaired on its extracted wiring
+# The repair of the routed database on its extracted wiring (eco.tcl) runs
+# only with TOP_ECO = 1. In run T7 it sent 4,593 changed nets back to the
+# router, whose violations fell only from 101,198 to 39,569 in four passes
+# and 90 minutes, and the run was stopped.
+TOP_ECO ?= 0
+ifeq ($(TOP_ECO),1)
 export POST_DETAIL_ROUTE_TCL   = $(TOP_FLOW)/eco.tcl
+endif
 
 # Plain fill only, since decap cells break M1.b on this kit
 export FILL_CELLS              = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

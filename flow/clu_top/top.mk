@@ -102,7 +102,8 @@ top-route: top-grt
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(TOP_CORES) -exit flow/clu_top/snapshot.tcl
 
 # The routed database as it stood before the repair of its wiring
-# (5_2_route_before_eco.odb, written by eco.tcl), finished as a variant of its own
+# (5_2_route_before_eco.odb, written by eco.tcl in a route with TOP_ECO = 1),
+# finished as a variant of its own, as in run T7
 TOP_UNREPAIRED = $(TOP_BUILD)/results/ihp-sg13g2/clu_top/unrepaired
 .PHONY: top-unrepaired
 top-unrepaired:
