@@ -269,8 +269,13 @@ Next steps
 - Repair after global routing on nets loaded by antenna diodes before
   detailed routing, so that the routed database starts nearer closure: the
   diode-only repair put up to 44 loads on one net.
-- Buffer the 12 scan ports that meet logic directly, and balance the 4 port
-  registers of ``u_cell_rx`` that sit 0.6 ns after the mean arrival.
+- Buffer the 12 scan ports that meet logic directly. Eight ``scan_out``
+  ports of ``u_part1`` and ``u_part3`` are driven straight by their clamps,
+  which the flow holds from repair, so port buffering passed them over, and
+  ``scan_in[19]`` reaches its first flop's scan input straight from the pin,
+  since the chains are stitched after the ports were buffered.
+- Balance the 4 port registers of ``u_cell_rx`` that sit 0.6 ns after the
+  mean clock arrival.
 - Hold on the cell link's inputs (-0.156 ns) needs the port paths in the
   flow's hold repair.
 
