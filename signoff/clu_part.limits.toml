@@ -2,10 +2,13 @@
 
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 34000                  # twice the partition's estimate of 17,000
+# Planned size corrected at the first synthesis: 56,683 logic cells at
+# LANES = 4, against the first estimate of 17,000, which predates the credit
+# of every cell to its nearest merged mode (32 distance units a partition).
+cells = 57000
 
 [limits]
-ir_drop_pct = 0.6              # the partition's share of 2% at 1.25 times full load
+ir_drop_pct = 0.6              # of the 1.6% at full load that is 2% at 1.25 times it
 
 [routing]
 top_layer = "Metal5"
@@ -24,3 +27,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# Outline at RTL freeze, sized at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 2470000

@@ -5,7 +5,7 @@ kit = "ihp-sg13g2"
 cells = 26000                  # twice the top's own estimate of 13,000
 
 [limits]
-ir_drop_pct = 1.0              # the top's share of 2% at 1.25 times full load
+ir_drop_pct = 1.0              # of the 1.6% at full load that is 2% at 1.25 times it
 
 [routing]
 top_layer = "TopMetal1"
@@ -78,3 +78,14 @@ load_ff = 10
 [[goal]]
 figure = "bench_event_cycles"
 max = 640
+
+# Longest single event of the sustained workload, any cell order
+[[goal]]
+figure = "bench_event_cycles_longest"
+max = 640
+
+# Outline at RTL freeze: four partition outlines, channels and a spine that
+# may grow by about 100 um from its 499 um for routing
+[[goal]]
+figure = "die_area_um2"
+max = 13200000
