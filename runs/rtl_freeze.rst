@@ -39,3 +39,35 @@ The partition's 57,309 logic cells exceed the 51,000 that its size check
 allows (1.5 times the planned 34,000). The nearest-mode credit of review case
 S2 needs 32 distance units in each partition to keep the event rate at
 LANES = 4. It stands in ``signoff/pending`` as ``clu_part:size:cells``.
+
+Changes after the freeze
+------------------------
+
+Histogram read in two stages
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Reason: the top's worst setup paths in runs T7 and T12 are the histogram's
+reads. One cycle carried a beat's one-hot select from the binner to all 48
+entries, through a 48-way AND-OR tree of 36 bits, and through the forwarding
+compare into the read registers, across x = 700 to 2,200 um of the spine.
+The routed estimate of run T12's database, routed afresh without its antenna
+diodes, reads (slow corner)::
+
+  u_coarse_hist/g_coarse[13].write_second -> u_coarse_hist/read_peak[9]   -0.125 ns
+  u_binner/bin_coarse_hit[85]             -> u_coarse_hist/read_peak[17]  -0.008 ns
+
+and the diodes' incremental routing takes the first to -0.979 ns.
+
+Change: ``coarse_hist`` reads in a group stage, in which each of the four
+groups of 12 entries registers its own AND-OR result, and a merge stage that
+combines the four groups. The forwarding compares are made a cycle early and
+registered. The merge stage takes an entry written in its own cycle from the
+write stage's data, as before, and one written in the cycle before from a
+copy of that data held for one cycle, which the group read missed. A group
+read in the cycle that empties the bank is dropped. The histogram's update
+takes one cycle more, so a seed bank is loaded one cycle later, and the
+histogram grows by about 550 flip-flops.
+
+Result: every bench run passes. The workload's longest event took 646
+cycles against 645 before (mean 581 both), since an event's histogram ends
+one cycle later.

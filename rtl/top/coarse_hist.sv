@@ -44,9 +44,22 @@ module coarse_hist (
   logic [COARSE-1:0][11:0]  peak;
   logic [COARSE-1:0][1:0]   corner;
 
-  // The update takes two stages: the read stage registers the entries
-  // that a beat selects, and the write stage adds to them and writes
-  // the bank.
+  // The update takes three stages. The group stage reads the entries
+  // that a beat selects, twelve at a time, the merge stage combines the
+  // four groups, and the write stage adds to the result and writes the
+  // bank. The read is split so that no stage carries a select or a read
+  // line across the whole bank.
+  logic             merge_valid;
+  logic             merge_last;
+  logic             merge_drop;
+  logic [1:0]       merge_stored;
+  logic [1:0][47:0] merge_hit;
+  logic [1:0][1:0]  merge_corner;
+  logic [1:0][11:0] merge_energy;
+  logic             merge_same_coarse;
+  logic [12:0]      merge_addend;
+  logic             merge_second_higher;
+
   logic             write_valid;
   logic             write_last;
   logic             write_drop;
@@ -80,19 +93,8 @@ module coarse_hist (
   end
 
   // ============================================================
-  // Read stage
+  // Group and merge stages
   // ============================================================
-
-  // One-hot selects, gated by the entries' valid bits so that an
-  // invalid entry reads as zero. An entry that the write stage is
-  // writing in the same cycle is taken from the write data instead,
-  // record 1 first as in the bank. A beat of a new event reads the bank
-  // as empty while the previous event is still in it.
-  logic [1:0]        read_valid;
-  logic [1:0][21:0]  read_sum;
-  logic [1:0][11:0]  read_peak;
-  logic [1:0][1:0]   read_corner;
-  logic              stale;
 
   // Write data of the write stage, declared here for the forwarding
   logic [21:0] sum_first;
@@ -102,28 +104,112 @@ module coarse_hist (
   logic [11:0] peak_second;
   logic [1:0]  corner_second;
 
+  // The write stage's data, held for one more cycle. A group read misses
+  // the bank's last write, so the merge stage takes it from here.
+  logic [21:0] held_sum_first;
+  logic [11:0] held_peak_first;
+  logic [1:0]  held_corner_first;
+  logic [21:0] held_sum_second;
+  logic [11:0] held_peak_second;
+  logic [1:0]  held_corner_second;
+
+  always_ff @(posedge clk) begin
+    held_sum_first     <= sum_first;
+    held_peak_first    <= peak_first;
+    held_corner_first  <= corner_first;
+    held_sum_second    <= sum_second;
+    held_peak_second   <= peak_second;
+    held_corner_second <= corner_second;
+  end
+
+  // A group read in the cycle that empties the bank still sees the old
+  // event, so the merge stage drops it.
+  logic cleared;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cleared <= 1'b0;
+    end else begin
+      cleared <= empty_now;
+    end
+  end
+
+  // One-hot selects, gated by the entries' valid bits so that an
+  // invalid entry reads as zero. An entry that is being written in the
+  // merge stage's cycle is taken from the write data, and one written in
+  // the cycle before from the held data, record 1 first as in the bank.
+  // A beat of a new event reads the bank as empty while the previous
+  // event is still in it.
+  logic [1:0]        read_valid;
+  logic [1:0][21:0]  read_sum;
+  logic [1:0][11:0]  read_peak;
+  logic [1:0][1:0]   read_corner;
+  logic              stale;
+
   assign stale = due | (write_valid & write_last);
 
   for (genvar r = 0; r < 2; r++) begin : g_read
-    logic [COARSE-1:0] select;
-    logic [21:0]       sum_any;
-    logic [11:0]       peak_any;
-    logic [1:0]        corner_any;
-    logic              match_first;
-    logic              match_second;
+    logic [SLICES-1:0]        group_valid;
+    logic [SLICES-1:0][21:0]  group_sum;
+    logic [SLICES-1:0][11:0]  group_peak;
+    logic [SLICES-1:0][1:0]   group_corner;
+    logic                     now_first;
+    logic                     now_second;
+    logic                     held_first;
+    logic                     held_second;
+    logic                     any_valid;
+    logic [21:0]              sum_any;
+    logic [11:0]              peak_any;
+    logic [1:0]               corner_any;
 
-    assign select       = bin_coarse_hit[r] & valid;
-    assign match_first  = |(bin_coarse_hit[r] & write_hit[0]);
-    assign match_second = |(bin_coarse_hit[r] & write_hit[1]);
+    // Group stage
+    for (genvar g = 0; g < SLICES; g++) begin : g_group
+      logic [PER-1:0] select;
+      logic [21:0]    sum_or;
+      logic [11:0]    peak_or;
+      logic [1:0]     corner_or;
 
+      assign select = bin_coarse_hit[r][PER*g +: PER] & valid[PER*g +: PER];
+
+      always_comb begin
+        sum_or    = '0;
+        peak_or   = '0;
+        corner_or = '0;
+        for (int k = 0; k < PER; k++) begin
+          sum_or    = sum_or | ({22{select[k]}} & sum[PER*g+k]);
+          peak_or   = peak_or | ({12{select[k]}} & peak[PER*g+k]);
+          corner_or = corner_or | ({2{select[k]}} & corner[PER*g+k]);
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        group_valid[g]  <= |select;
+        group_sum[g]    <= sum_or;
+        group_peak[g]   <= peak_or;
+        group_corner[g] <= corner_or;
+      end
+    end
+
+    // The beat in the merge stage now is the one that the write stage
+    // writes in the next cycle.
+    always_ff @(posedge clk) begin
+      now_first   <= |(bin_coarse_hit[r] & merge_hit[0]);
+      now_second  <= |(bin_coarse_hit[r] & merge_hit[1]);
+      held_first  <= |(bin_coarse_hit[r] & write_hit[0]);
+      held_second <= |(bin_coarse_hit[r] & write_hit[1]);
+    end
+
+    // Merge stage
     always_comb begin
+      any_valid  = '0;
       sum_any    = '0;
       peak_any   = '0;
       corner_any = '0;
-      for (int k = 0; k < COARSE; k++) begin
-        sum_any    = sum_any | ({22{select[k]}} & sum[k]);
-        peak_any   = peak_any | ({12{select[k]}} & peak[k]);
-        corner_any = corner_any | ({2{select[k]}} & corner[k]);
+      for (int g = 0; g < SLICES; g++) begin
+        any_valid  = any_valid | group_valid[g];
+        sum_any    = sum_any | group_sum[g];
+        peak_any   = peak_any | group_peak[g];
+        corner_any = corner_any | group_corner[g];
       end
     end
 
@@ -131,18 +217,31 @@ module coarse_hist (
       if (stale) begin
         read_valid[r] <= 1'b0;
         read_sum[r]   <= 22'd0;
-      end else if (match_second) begin
+      end else if (now_second) begin
         read_valid[r]  <= 1'b1;
         read_sum[r]    <= sum_second;
         read_peak[r]   <= peak_second;
         read_corner[r] <= corner_second;
-      end else if (match_first) begin
+      end else if (now_first) begin
         read_valid[r]  <= 1'b1;
         read_sum[r]    <= sum_first;
         read_peak[r]   <= peak_first;
         read_corner[r] <= corner_first;
+      end else if (held_second) begin
+        read_valid[r]  <= 1'b1;
+        read_sum[r]    <= held_sum_second;
+        read_peak[r]   <= held_peak_second;
+        read_corner[r] <= held_corner_second;
+      end else if (held_first) begin
+        read_valid[r]  <= 1'b1;
+        read_sum[r]    <= held_sum_first;
+        read_peak[r]   <= held_peak_first;
+        read_corner[r] <= held_corner_first;
+      end else if (cleared) begin
+        read_valid[r] <= 1'b0;
+        read_sum[r]   <= 22'd0;
       end else begin
-        read_valid[r]  <= |select;
+        read_valid[r]  <= any_valid;
         read_sum[r]    <= sum_any;
         read_peak[r]   <= peak_any;
         read_corner[r] <= corner_any;
@@ -152,25 +251,39 @@ module coarse_hist (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      merge_valid <= 1'b0;
+      merge_last  <= 1'b0;
+      merge_drop  <= 1'b0;
+      merge_hit   <= '0;
       write_valid <= 1'b0;
       write_last  <= 1'b0;
       write_drop  <= 1'b0;
       write_hit   <= '0;
     end else begin
-      write_valid <= bin_valid;
-      write_last  <= bin_last;
-      write_drop  <= bin_drop | flush;
-      write_hit   <= bin_coarse_hit;
+      merge_valid <= bin_valid;
+      merge_last  <= bin_last;
+      merge_drop  <= bin_drop | flush;
+      merge_hit   <= bin_coarse_hit;
+      write_valid <= merge_valid;
+      write_last  <= merge_last;
+      write_drop  <= merge_drop | flush;
+      write_hit   <= merge_hit;
     end
   end
 
   always_ff @(posedge clk) begin
-    write_stored        <= bin_stored;
-    write_corner        <= bin_corner;
-    write_energy        <= bin_energy;
-    write_same_coarse   <= bin_same_coarse;
-    write_addend        <= bin_addend;
-    write_second_higher <= bin_second_higher;
+    merge_stored        <= bin_stored;
+    merge_corner        <= bin_corner;
+    merge_energy        <= bin_energy;
+    merge_same_coarse   <= bin_same_coarse;
+    merge_addend        <= bin_addend;
+    merge_second_higher <= bin_second_higher;
+    write_stored        <= merge_stored;
+    write_corner        <= merge_corner;
+    write_energy        <= merge_energy;
+    write_same_coarse   <= merge_same_coarse;
+    write_addend        <= merge_addend;
+    write_second_higher <= merge_second_higher;
   end
 
   // ============================================================
