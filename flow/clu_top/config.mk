@@ -60,10 +60,14 @@ export ABC_CLOCK_PERIOD_IN_PS  = 8333
 # at 60% of the spine) global routing overflowed in the histogram's part of
 # the spine, x = 700 to 2,200 um, where the horizontal demand on Metal3 and
 # Metal5 ran about 30% over capacity (run T4, congestion report of its 20th
-# extra pass). 132 rows (498.96 um) give the spine 32% more horizontal
-# tracks and bring the cells to about 45% of it.
+# extra pass). 132 rows (498.96 um) gave the spine 32% more horizontal
+# tracks and brought the cells to about 45% of it, but detailed routing
+# still stalled in the histogram, whose gcells ran at about 1.3 times their
+# capacity (run T10, 3,857 violations after seven passes). 158 rows
+# (597.24 um) add a fifth to the spine's tracks and area and keep the die
+# at 13.14 mm2, within the outline of 13.2 mm2.
 PART_SIZE   := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(ADDITIONAL_LEFS) 2>/dev/null)
-export SPINE_UM                = 498.96
+export SPINE_UM                = 597.24
 FLOORPLAN   := $(shell awk -v w=$(word 1,$(PART_SIZE)) -v h=$(word 2,$(PART_SIZE)) -v spine=$(SPINE_UM) 'BEGIN { \
                  site = 0.48; row = 3.78; edge = 30.0; \
                  west = int(edge / site) * site; east = int((west + w + edge) / site) * site; \
