@@ -32,14 +32,15 @@ interface document, which this document does not repeat.
 2 Levels, clocks and modes
 ==========================
 
-The design is hardened in two levels, listed in the following table.
+The design is hardened in two levels, listed in the following table. The
+planned sizes are in logic cells (section 8.4).
 
-=========  ========  ===========================  =======================  =====================
-Level      Module    Instances                    Size estimate            Supply
-=========  ========  ===========================  =======================  =====================
-partition  clu_part  u_part0 to u_part3            17,000 cells, 4 SRAMs    VDDP, board switched
-top        clu_top   1                            13,000 cells of its own  VDD, always on
-=========  ========  ===========================  =======================  =====================
+=========  ========  ==================  ============================  =====================
+Level      Module    Instances           Planned size                  Supply
+=========  ========  ==================  ============================  =====================
+partition  clu_part  u_part0 to u_part3  57,000 cells, 4 SRAMs         VDDP, board switched
+top        clu_top   1                   26,000 cells of its own       VDD, always on
+=========  ========  ==================  ============================  =====================
 
 ``LANES`` is 4. Clusters per event (``MODES = 4 x LANES``) and the macro count
 (16) follow it. The clocks are listed in the following table.
@@ -335,35 +336,81 @@ and power and drop are taken over that window alone.
 8 Floorplan
 ===========
 
-The die is a rectangle of about 2:1, sized from the first synthesis. The
-partitions take
-the corners: ``u_part0`` north-west and ``u_part1`` north-east in R0,
-``u_part2`` south-west and ``u_part3`` south-east in MX, all with their pin
-edge on the spine. The west, centre and east channels and the north and south
-margins are at most 30 um. The spine runs the full width at mid-height and is
-about 300 um tall, because about 700 horizontal wires cross its middle.
+8.1 Die
+-------
 
-The spine follows the data from west to east: receiver, binner, write queues
-and histogram in the west third, event control, seeds, merge, APB registers and
-power control in the centre, sort and transmitter in the east third. The
-tower-sum stages sit at one third and two thirds of the width. Each partition's
-clamps sit at its pin cluster. The APB and board pins lie on the south edge
-within about 200 um of the centre line.
+The die is 4,717.68 by 2,687.34 um (12.68 mm2), an aspect of 1.76:1. It holds
+four partition outlines around a horizontal spine that runs the full width at
+mid-height. The partitions take the corners: ``u_part0`` north-west and
+``u_part1`` north-east in R0, ``u_part2`` south-west and ``u_part3``
+south-east in MX, all with their pin edge on the spine. The width is two
+partition outlines and three channels, and the height two partition outlines,
+the spine and two margins, so the die's aspect follows from the partition's
+own (2.17:1) and the spine's height. Channels and margins are at most 30 um,
+and their sizes follow from the site grid (0.48 um) and the row grid
+(3.78 um). The derivation is given in the following table.
+
+==================================  ====================================================
+Size                                Value
+==================================  ====================================================
+partition outline                   2,314.08 x 1,065.96 um
+west, centre and east channels      29.76, 29.76 and 30.00 um
+die width                           2 outlines + channels = 4,717.68 um
+south margin, spine, north margin   26.46 um, 498.96 um (132 rows), 30.00 um
+die height                          2 outlines + spine + margins = 2,687.34 um
+==================================  ====================================================
+
+The die is larger than the plan's 3.6 by 1.9 mm, because both levels came out
+about three times the plan's cell estimates (section 8.4), and the spine is
+taller than planned, because routing sets its height (section 8.2).
+
+8.2 Spine
+---------
+
+The spine is 498.96 um tall (132 rows), from 1,092.42 to 1,591.38 um. The
+plan sized it for about 800 nets across its middle, about 250 um of Metal3 and
+Metal5 at their capacity, but the histogram's own wiring needs more. At
+378 um (100 rows), where the top's cells with scan filled 60% of the spine,
+global routing of run T4 overflowed in the histogram's part of the spine
+(x = 700 to 2,200 um). The congestion report of its 20th extra pass held
+44,400 tracks of overflow, 23,400 of them horizontal, where the horizontal
+demand on Metal3 and Metal5 ran about 30% over capacity. Run T5 grew the spine
+to 132 rows, for 32% more horizontal tracks, which brings the top's cells to
+about 45% of it. Placement spread over the whole histogram region (a density
+of 0.52 from run T6 on) and a lower routing adjustment on Metal3 and Metal5
+then let global routing converge without overflow (runs T6 and T7).
+
+The spine follows the data from west to east in three placement regions:
+receiver, binner, write queues and histogram up to 53% of the width, event
+control, seeds, merge, APB registers and power control up to 93%, and sort and
+transmitter in the rest. The histogram alone is two fifths of the top's cell
+area, which sets the west region's share. Bands of 11 rows along the
+partitions hold each partition's clamps at its pin cluster, the clamp enable
+buffers, port buffers and repair buffers. The tower-sum stages sit at one
+third and two thirds of the width. The west and east pins lie within the
+spine's height, and the APB and board pins on the south edge within 200 um of
+the centre line.
+
+The routing of the top stops at TopMetal1, with Metal1 to Metal5 blocked over
+each partition but for a 2 um strip along its pin edge. TopMetal2 carries
+only supplies. The top's cells take 1.105 mm2, 46.9% of the spine's 2.354 mm2
+(run T7).
+
+8.3 Partition
+-------------
 
 In the partition, with its spine edge at the bottom, two rows of two macros face
 each other across the lane band. The far row is R0 and the near row MX, so every
 macro's pin edge faces the lane logic, and both rows are flush with the
 partition's west and east edges. The partition's ports cluster at the centre of
-its spine edge. The partition routes on Metal1 to Metal5, and the top up to
-TopMetal1 with TopMetal2 kept for supplies and no signal over a partition.
+its spine edge. The partition routes on Metal2 to Metal5, and TopMetal1 holds
+its supply straps.
 
 Utilization is standard-cell area over the core area outside the macros and
-their halos. The partition starts at 52% by that measure, and the figure that
-counts the macros is reported beside it.
-
-The main sizes follow from the synthesized cell area, as given in the
-following table. The partition's cell area includes the scan flops and the
-tie cells of the flops' unused resets.
+their halos. The outline was sized at 52% by that measure from the synthesized
+cell area and then held fixed, because the top is planned round it. The
+derivation is given in the following table. The cell area includes the scan
+flops and the tie cells of the flops' unused resets.
 
 ============================================  ==================================
 Size                                          Derivation and value
@@ -371,21 +418,68 @@ Size                                          Derivation and value
 partition cell area                           912,411 um2 after synthesis
 partition free core                           912,411 / 0.52 = 1,754,637 um2
 partition macros with inner 20 um halos       4 x 705.49 x 239.77 um
-partition core, plan's aspect ratio kept      2,306.40 x 1,058.40 um
-partition die, 3.84 by 3.78 um margin         2,314.08 x 1,065.96 um
-die width                                     2 partitions + 3 channels of 30 um = 4,717.68 um
-spine height                                  132 rows = 498.96 um, set by routing
-die height                                    2 partitions + spine + margins = 2,687.34 um
+partition core, plan's aspect ratio kept      2,306.40 x 1,058.40 um (280 rows)
+partition outline, 3.84 by 3.78 um margin     2,314.08 x 1,065.96 um
 ============================================  ==================================
 
-About 800 nets cross the spine's middle, which needs about 250 um of Metal3
-and Metal5 at their capacity. The histogram's own wiring needs more: at 378 um,
-where the top's cells filled 60% of the spine, its horizontal demand ran about
-30% over the capacity of Metal3 and Metal5, so the spine has 132 rows. The die
-(1.76:1) is larger than the plan's 3.6 by 1.9 mm, because the
-nearest-mode credit sweep (32 distance units in each partition) and the
-register-heavy top make both levels about three times the plan's cell
-estimates.
+The utilization through the flow is given in the following table. The final
+figure counts every placed standard cell but fill in the final database of run
+P7 (1,021,360 um2) against 1,764,472 um2 of core outside the macros and
+halos.
+
+===============================  ==============  ===============  ======
+Stage                            Plan's measure  Counting macros  Run
+===============================  ==============  ===============  ======
+floorplan                        51.9%           62.1%            P3
+placed                           54.2%           63.8%            P3
+final database                   57.5%           66.2%            P6
+final database                   57.9%           66.5%            P7
+===============================  ==============  ===============  ======
+
+8.4 Cell counts
+---------------
+
+The first estimates were 17,000 cells a partition and 13,000 for the top's
+own logic, about 81,000 cells for the design. They predate the credit of every
+cell to its nearest merged mode, which needs 32 distance units in each
+partition. The first synthesis (run P1) gave 56,683 logic cells a partition at
+``LANES`` = 4 and 32,809 for the top, and the partition's planned size was
+corrected to 57,000 logic cells. The top's planned size stays at 26,000, twice
+its estimate. Logic cells are counted without buffers, hold cells, clock tree
+dummy loads, ties, diodes and fill.
+
+The placed standard cells of the whole design are given in the following table.
+A whole-design figure is four times the partition's final database of run P7
+plus the top's database of the column. The top's T7 column is the final
+database of run T7 in the variant unrepaired, on which the whole sign-off run
+was made. The T12 column is run T12's database at global routing, which has no
+fill or detailed-routing diodes yet.
+
+=============================  ============  =========  =========  =========  =========
+Cell class                     Partition P7  Top T7     Whole T7   Top T12    Whole T12
+=============================  ============  =========  =========  =========  =========
+logic cells                    57,309        32,788     262,024    32,788     262,024
+of which registers             5,583         9,396      31,728     9,396      31,728
+buffers                        6,037         9,034      33,182     9,736      33,884
+hold cells                     105           2,824      3,244      2,079      2,499
+clock tree dummy loads         393           445        2,017      451        2,023
+tie cells                      6,491         7,911      33,875     7,911      33,875
+antenna diodes                 219           2,851      3,727      2,216      3,092
+fill                           89,307        115,952    473,180    0          357,228
+tap cells                      0             0          0          0          0
+all placed standard cells      159,861       171,805    811,249    55,181     694,625
+all but fill                   70,554        55,853     338,069    55,181     337,397
+=============================  ============  =========  =========  =========  =========
+
+The design thus holds 262,024 logic cells against the estimate of about
+81,000, or 3.2 times. The partition's 57,309 lie 0.5% over its planned size
+and the top's 32,788 are 2.5 times its estimate. The partition's buffers are
+1,100 on the clock (four of them for the macros), 3,527 from repair, 231 at
+the ports and 1,179 for the scan chains and scan enable. The top's are 2,306
+on the clock, 6,095 from repair, 584 at the ports and 48 for the clamp enables
+in run T7, and 2,191, 6,896, 584 and 48 in run T12, with 17 more for the scan
+and test ports. The top's logic cells include its 62 clock gates and 360
+clamps. The kit's library has no tap or end cells, so none are placed.
 
 9 Clock tree and test
 =====================
