@@ -315,23 +315,88 @@ drops in sum-only running. VSS is common. There is no power switch on the die.
 Every partition output passes through an AND clamp in the top, enabled from an
 always-on register in ``power_ctrl``, and ``test_mode`` holds the clamps open.
 The top also gates each partition's clock and holds its reset while it is off.
-The sequences are given in the interface document. ``upf/clu_top.upf`` describes
+The sequences are given in the interface document. The top's UPF describes
 both domains, the isolation on the clamps and the power states.
 
-Each of VDD, VDDP and VSS enters at six TopMetal2 taps, three on the north edge
-and three on the south, at about one sixth, one half and five sixths of the die
-width. The partition grid is Metal1 followpins, Metal5 straps across the
-SRAMs' Metal4 supply pins, and TopMetal1 straps that are its block pins. The
-top's TopMetal2 carries edge buses fed by the taps, joined to the partitions'
-TopMetal1 straps, and straps over the spine. VDD and VSS reach the spine
-through TopMetal1 trunks in the west, centre and east channels.
+7.1 Partition grid
+------------------
+
+The partition's grid is drawn on the layers in the following table. Its VDD
+becomes VDDP in the top.
+
+=========  ============================================================  ========
+Layer      Shapes                                                        Nets
+=========  ============================================================  ========
+Metal1     followpins, 0.44 um, on every row                             VDD, VSS
+Metal5     straps of 2 um at a 10 um pitch over each macro, across the   VDD, VSS
+           macro's Metal4 pins VDD!, VDDARRAY! and VSS!
+TopMetal1  46 straps a net, 10 um wide, across the full height, the two  VDD, VSS
+           nets alternating 25 um apart
+=========  ============================================================  ========
+
+The TopMetal1 straps are the block's supply pins. They reach Metal1 through
+via stacks of at most four columns and Metal5 over the macros.
+
+7.2 Top grid
+------------
+
+The top's grid is drawn on the layers in the following table. Its standard
+cells lie in the spine alone, and the partitions' area carries only
+TopMetal2.
+
+=========  ============================================================  ===============
+Layer      Shapes                                                        Nets
+=========  ============================================================  ===============
+Metal1     followpins, 0.44 um, along the spine's rows                   VDD, VSS
+TopMetal1  straps of 4 um across the spine within each partition's       VDD, VSS
+           columns, 60 a net, the two nets 37.8 um apart at a 75.6 um
+           pitch
+TopMetal1  straps of 4 um across the spine between those, 30 at a        VDDP
+           151.2 um pitch
+TopMetal1  one trunk a net in each channel from die edge to die edge,    VDD, VSS
+           10.88 to 11.00 um wide, VDD on the west side
+TopMetal2  straps of 12 um along the spine, 15 a net, 25.2 um apart at   VDD, VSS
+           a 50.4 um pitch
+TopMetal2  straps of 10 um along both edges of the spine                 VDDP
+TopMetal2  edge buses on the north and south edges, from the edge        VDD, VSS, VDDP
+           inwards VDD (20 um), VSS (40 um) and VDDP (40 um), 5 um
+           apart
+TopMetal2  24 upright straps of 26 um over the partitions, four at each  VDD, VSS
+           tap column on each edge, from the edge bus to the spine
+=========  ============================================================  ===============
+
+TopMetal1 and TopMetal2 are joined wherever the same net crosses. Each
+partition's VDD straps, on VDDP, are thus fed at both ends, from the VDDP edge
+bus and from the VDDP straps along the spine's edges, and its VSS straps from
+the VSS edge bus. Each of VDD, VDDP and VSS enters at six
+TopMetal2 taps of 30 um on its edge buses, at 786, 2,358 and 3,932 um from the
+west edge (about one sixth, one half and five sixths of the width), on the
+north and on the south. The upright straps carry VDD and VSS past the channel
+trunks into the spine. They are VSS, VDD, VSS and VDD going out from each tap
+column past a clearance of 60 um, westwards on the north edge and eastwards on
+the south. Each VSS strap has 20 or 22 via arrays down to the partition's VSS
+strap beneath it, and the shapes of the other nets that a strap crosses are
+cut 5 um clear of it.
+
+7.3 Static drop
+---------------
 
 The static drop limit is 2% at 1.25 times full-load power. Drop scales with
 current, so at full-load power it is 1.6%, shared as 0.6% inside the partition
 and 1.0% from the taps to the partitions' pins and the top's cells. Full load
 has all lanes iterating, the next event loading and the tower-sum bus toggling
 half its bits every cycle. The workload run marks a window in which that holds,
-and power and drop are taken over that window alone.
+and power and drop are taken over that window alone. The measured figures are
+given in the following table.
+
+===================================  ====================================  ==============
+Figure                               Value                                 Run
+===================================  ====================================  ==============
+partition power, full-load window    80.5 mW                               P7, sign-off
+partition drop                       0.282% (3.4 mV)                       P7, sign-off
+whole design power, typical          408.0 mW, 322.2 mW in the partitions  T7, sign-off
+top drop on VDD, VDDP, VSS           0.598%, 0.112%, 0.339%                T7, sign-off
+===================================  ====================================  ==============
 
 8 Floorplan
 ===========
