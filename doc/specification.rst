@@ -92,7 +92,8 @@ Each lane memory is one RM_IHPSG13_2P_512x32_c2_bm_bist. Its word holds
 slot[1:0]}``. All lanes of a partition are written alike. Port A writes the
 loading event and port B reads the event in process. When two writes are
 pending, port A takes channel 0 and port B takes channel 1, and every lane of
-the partition skips its read in that cycle. A partition thus takes two writes a
+the partition skips its read in that cycle. A lone write takes port A from
+either channel. A partition thus takes two writes a
 cycle, the most that one beat can bring it, so the cell link never waits on the
 memories. The two ports never address the same half in one cycle.
 
@@ -302,8 +303,9 @@ sort run in the top and overlap the neighbouring events.
 ``rst_n`` is the core reset. It is asserted asynchronously and released through
 a synchronizer. It clears all event state, the counters and the registers, and
 turns the partitions off. While it is asserted ``cell_ready`` and
-``cluster_valid`` are 0 and an APB access waits. Events in flight are lost and
-the source restarts its event. ``presetn`` resets only the APB side of the
+``cluster_valid`` are 0 and an APB access waits. After its release the
+partitions run their power-up sequence before the cell link opens. Events in
+flight are lost and the source restarts its event. ``presetn`` resets only the APB side of the
 register handshake. The partition's ``rst_n`` is synchronous and comes from
 ``power_ctrl``.
 
@@ -549,13 +551,55 @@ clamps. The kit's library has no tap or end cells, so none are placed.
 9 Clock tree and test
 =====================
 
-The top's tree runs from the west pin to the spine centre, and from there to
-the top's registers and to the four partition clock gates, allowing for each
-partition's insertion delay as its timing view gives it. In the partition the
-macros' clock pins are tapped about 0.5 ns ahead of the lane registers, because
-the macro's read takes about 6.6 ns at the slow corner and its inputs need up to
+9.1 Clock tree
+--------------
+
+In the partition the tree balances the registers alone, with leaf clusters of
+8 and a buffer every 100 um. Each macro's clock pin then hangs on a buffer fed
+from an earlier branch, about 0.5 ns ahead of the lane registers, because the
+macro's read takes about 6.6 ns at the slow corner and its inputs need up to
 1.03 ns of hold there.
 
-Scan uses mux-D flops (sg13g2_sdfrbp). ``test_mode`` holds the clock gates on,
-the clamps open and the partition resets at the pin. The macros' BIST inputs are
-tied off.
+The top's tree runs from the west pin to the spine, with leaf clusters of 8
+and a buffer every 200 um. The tree builder puts the 62 clock gates (four
+partition gates and 58 in the top) on one tree and the ungated registers on
+another, whose head has a chain of delay buffers that balances it against the
+gated branches. After the tree, each partition gate's clock input moves to the
+ungated tree net that best balances the partition's registers against the
+top's, allowing for the partition's insertion delay as its timing view gives
+it. Each of the top's own gates moves to the net that brings its registers'
+mean arrival nearest that of the ungated registers. The figures are given in
+the following table, at the slow corner.
+
+==============================================  ===============================  ================
+Figure                                          Value                            Run
+==============================================  ===============================  ================
+partition registers                             5,583                            P7
+partition tree buffers, macro clock buffers     1,096, 4                         P7
+partition tree dummy loads                      393                              P7
+buffers in a partition register's path          13 to 14                         P6
+partition insertion delay                       1.871 ns                         P7, sign-off
+partition skew                                  0.199 ns                         P7, sign-off
+macro clock lead over the registers             0.480 to 0.504 ns                P6
+partition view, clock pin to registers          1.167 to 1.745 ns, taken 1.456   T3 (P6 views)
+top tree buffers, dummy loads, clock gates      2,306, 445, 62                   T7
+top hold buffers after the tree                 1,854                            T7
+top insertion delay, mean at its registers      4.973 ns                         T7, sign-off
+top skew                                        0.964 ns                         T7, sign-off
+port register skew, at most 0.5 ns              0.604 ns, open                   T7, sign-off
+port registers' arrival                         4.548 to 4.826 ns, 4.724 mean    T12
+top tree buffers, dummy loads                   2,191, 451                       T12
+==============================================  ===============================  ================
+
+The buffer counts are taken from the final databases of runs P7 and T7
+(variant unrepaired) and from run T12's database at global routing. The port
+register skew of run T7 is open on 4 of its 583 port registers, and run T12
+has not been signed off.
+
+9.2 Test
+--------
+
+Scan uses mux-D flops (sg13g2_sdfrbp in the partition, sg13g2_sdfrbpq in the
+top). ``test_mode`` holds the clock gates on, the clamps open and the partition
+resets at the pin. The macros' BIST inputs are tied off. The chains are given
+in the interface document.
