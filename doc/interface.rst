@@ -261,6 +261,10 @@ credit_count          8      out  cells credited by this partition
 credit_last           1      out  the record with the uncredited total, last
 ====================  =====  ===  ==========================================================
 
+The top reads no ``credit_index``, since the order of the records gives the
+index, so those five outputs of each partition are unloaded in the top's
+layout and have no clamp (run T7).
+
 The supply pins of the partition are VDD and VSS, each 46 TopMetal1 straps
 10 um wide across the block's full height. The top joins the partition's VDD
 to VDDP.
