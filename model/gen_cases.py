@@ -467,7 +467,81 @@ def edges_case():
         cells += shower(rng, centre_x, centre_y, 2000, 14)
     rng.shuffle(cells)
     case.add_cells(cells, gap=8)
+
+    # Back-to-back pairs, the second event opening in the first's coarse bins
+    for pair, (gap, first_slice) in enumerate(REUSE_PAIRS):
+        heavy, opening, rivals = reuse_pair_cells(rng, pair, first_slice)
+        case.add_cells(heavy, gap=REUSE_SETTLE)
+        case.add_cells(opening + rivals, gap=gap)
+        case.expect(9 + 2 * pair, check_reuse_seeds(heavy, opening))
     return case
+
+
+# Idle cycles before each pair and, per pair, the idle cycles between its
+# events and the slice of the second event's first beat
+REUSE_SETTLE = 1000
+REUSE_PAIRS  = ((0, 0), (1, 0), (2, 0), (3, 1), (4, 2), (0, 1), (1, 3), (2, 2))
+
+
+def coarse_cell(rng, slice_number, index, energy):
+    column = model.SLICE_COLUMNS * slice_number + 2 * (index % 3) + rng.randrange(2)
+    row = 2 * (index // 3) + rng.randrange(2)
+    return Cell(energy, 16 * column + rng.randrange(16), 64 * row + rng.randrange(64))
+
+
+def reuse_pair_cells(rng, pair, first_slice):
+    """A first event with one heavy coarse bin per slice, and a second
+    whose first four beats put two weak cells each into those bins, one
+    slice a beat, followed by four rival coarse bins per slice that
+    outweigh the weak cells but not the heavy bin."""
+    heavy_index = [(5 * pair + 7 * slice_number) % model.COARSE_BINS
+                   for slice_number in range(model.PARTITIONS)]
+
+    heavy = []
+    for slice_number, index in enumerate(heavy_index):
+        heavy += [coarse_cell(rng, slice_number, index, rng.randint(2500, 3500)) for _ in range(6)]
+    rng.shuffle(heavy)
+
+    # The opening beats change slice, because a beat in the coarse bin of
+    # either of the two beats before it is forwarded and never reads the bank.
+    opening = []
+    for step in range(model.PARTITIONS):
+        slice_number = (first_slice + step) % model.PARTITIONS
+        opening += [coarse_cell(rng, slice_number, heavy_index[slice_number], rng.randint(1, 9))
+                    for _ in range(2)]
+
+    rivals = []
+    for slice_number, index in enumerate(heavy_index):
+        for offset in (2, 4, 6, 9):
+            rival = (index + offset) % model.COARSE_BINS
+            rivals.append(coarse_cell(rng, slice_number, rival, rng.randint(300, 900)))
+    rng.shuffle(rivals)
+    return heavy, opening, rivals
+
+
+def check_reuse_seeds(heavy, opening):
+    """Every slice seeds its four rivals, and would seed the opening
+    coarse bin instead if it kept the first event's sum."""
+    previous = model.model_event(heavy).histogram
+
+    def check(result):
+        for slice_number, coarse_bins in enumerate(result.histogram):
+            index = next(index for index, coarse in enumerate(previous[slice_number])
+                         if coarse.energy_sum)
+            own = coarse_bins[index].energy_sum
+            rivals = sorted((coarse.energy_sum for number, coarse in enumerate(coarse_bins)
+                             if coarse.stored and number != index), reverse=True)
+            seeded = [seed.coarse_index for seed in result.seeds[slice_number]]
+            assert len(rivals) >= model.LANES, f"slice {slice_number} has {len(rivals)} rivals"
+            assert own < rivals[model.LANES - 1] < own + previous[slice_number][index].energy_sum, \
+                f"slice {slice_number}: sum {own} against rivals {rivals}"
+            assert index not in seeded, f"slice {slice_number} seeds coarse bin {index}"
+        first_beats = [model.coarse_index(model.bin_column(cell.x), model.bin_row(cell.y))
+                       for cell in opening]
+        assert len(set(first_beats)) == model.PARTITIONS and \
+            all(first_beats[2 * step] == first_beats[2 * step + 1]
+                for step in range(model.PARTITIONS)), f"opening beats in {first_beats}"
+    return check
 
 
 def check_cross_partition_merge(result):
