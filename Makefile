@@ -17,6 +17,7 @@ include flow/clu_part/part.mk
 include flow/clu_top/top.mk
 include tb/bench.mk
 include tests/checks.mk
+include flow/handoff.mk
 
 clean:
 	rm -rf $(BUILD)/*
