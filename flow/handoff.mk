@@ -71,6 +71,9 @@ $(HANDOFF_DIR)/$(1)/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1)
 	  $(HANDOFF_OPENROAD) flow/handoff/abstract.tcl > $(HANDOFF_DIR)/$(1)/logs/abstract.log 2>&1 \
 	  || { tail -20 $(HANDOFF_DIR)/$(1)/logs/abstract.log; exit 1; }
 
+$(HANDOFF_DIR)/$(1)/pin_map.txt: $(HANDOFF_DIR)/$(1)/$(1).lef flow/handoff/pin_map.py
+	$(PYTHON) flow/handoff/pin_map.py $$< --out $$@ > /dev/null
+
 # Every mode's SDC with the files it sources, and the functional one
 # without set_driving_cell for the timing views
 $(HANDOFF_DIR)/$(1)/logs/sdc.done: $(foreach mode,$(HANDOFF_MODES_$(1)),constraints/$(1)_$(mode).sdc) flow/handoff/sdc.py
@@ -113,7 +116,7 @@ $(HANDOFF_DIR)/$(1)/scan_chains.txt: $$(HANDOFF_DB_$(1)) $(HANDOFF_BLOCK_SCAN_$(
 	  || { grep -E '^FAIL|Error' $(HANDOFF_DIR)/$(1)/logs/scan_chains.log; rm -f $$@.tmp; exit 1; }
 	mv $$@.tmp $$@
 
-HANDOFF_FILES_$(1) := $(addprefix $(HANDOFF_DIR)/$(1)/,$(1).gds $(1).lef $(1).v $(1)_pg.v scan_chains.txt logs/sdc.done \
+HANDOFF_FILES_$(1) := $(addprefix $(HANDOFF_DIR)/$(1)/,$(1).gds $(1).lef $(1).v $(1)_pg.v pin_map.txt scan_chains.txt logs/sdc.done \
 	$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef))
 endef
 

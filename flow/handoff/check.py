@@ -193,5 +193,10 @@ if table is not None:
     report(len(chains) == len(scan_ins) and all(row[3].isdigit() and int(row[3]) > 0 for row in chains),
            f"scan_chains.txt lists {len(chains)} chains for {len(scan_ins)} scan inputs")
 
+table = text_of(folder / "pin_map.txt")
+if table is not None:
+    counted = sum(int(line.split()[1]) for line in table.splitlines() if line and not line.startswith("#"))
+    report(counted == len(lef_pins), f"pin_map.txt places {counted} of the LEF's {len(lef_pins)} signal pins")
+
 print(f"HANDOFF {'FAIL' if failures else 'PASS'} {name}: {len(failures)} failed")
 sys.exit(1 if failures else 0)

@@ -179,7 +179,7 @@ if missed:
 
 with open(arguments.out, "w") as table:
     table.write(f"# {block.getName()} from {arguments.odb}\n")
-    table.write(f"# {'chain':<6} {'in':<13} {'out':<14} {'flops':>6}  {'through':<16} {'clock':<10} polarity\n")
+    table.write(f"# {'chain':<6} {'in':<13} {'out':<14} {'length':>6}  {'through':<16} {'clock':<10} polarity\n")
     for row in rows:
         table.write(f"{row[0]:<8} {row[1]:<13} {row[2]:<14} {row[3]:>6}  {row[4]:<16} {row[5]:<10} {row[6]}\n")
     table.write(f"# {len(rows)} chains, {sum(row[3] for row in rows)} scan flops, "
