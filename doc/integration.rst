@@ -1,0 +1,499 @@
+.. ============================================================
+.. integration.rst
+.. Integration datasheet of Piemontite-CLU
+.. ============================================================
+
+==============================
+Piemontite-CLU integration
+==============================
+
+1 Design
+========
+
+Piemontite-CLU is delivered as the hardened top ``clu_top`` in IHP SG13G2.
+The top holds four copies of the hardened partition ``clu_part`` on the
+switched rail VDDP, and its own logic on the always-on rail VDD. VSS is
+common. This document gives what a chip integrator needs to place, power,
+time and test the block. Ports, link formats, registers and sequences are
+those of the Piemontite-CLU interface, and the power scheme is that of the
+Piemontite-CLU specification, section 7.
+
+Every view is built by ``make handoff`` from the final database of each
+level (section 7). The partition's figures come from run P7, the layout
+that went through its whole sign-off run. The top's figures come from run
+T7 (variant unrepaired), the routed top as it stood before the repair of its
+routed wiring, which is not the final top. Each figure of run T7 says so,
+and all of them will be refreshed from the final top.
+
+2 Outline and pins
+==================
+
+2.1 Top outline
+---------------
+
+The top is a rectangle of 4,717.68 by 2,687.34 um (12.68 mm2), with its
+origin at the lower left corner. The spine runs the full width between
+y = 1,092.42 and 1,591.38 um. The partitions take the corners, each with its
+pin edge on the spine. Their placement in run T7 (variant unrepaired) is
+given in the following table.
+
+==========  ===========  ==============================  ===================  ==================================
+Instance    Orientation  Lower left, upper right (um)    Pin edge             Pins along the edge (x, um)
+==========  ===========  ==============================  ===================  ==================================
+u_part0     R0           29.76, 1,591.38 to 2,343.84,    south, y = 1,591.38  1,068.48 to 1,305.60
+                         2,657.34
+u_part1     R0           2,373.60, 1,591.38 to           south, y = 1,591.38  3,412.32 to 3,649.44
+                         4,687.68, 2,657.34
+u_part2     MX           29.76, 26.46 to 2,343.84,       north, y = 1,092.42  1,068.48 to 1,305.60
+                         1,092.42
+u_part3     MX           2,373.60, 26.46 to 4,687.68,    north, y = 1,092.42  3,412.32 to 3,649.44
+                         1,092.42
+==========  ===========  ==============================  ===================  ==================================
+
+The abstract ``clu_top.lef`` is class BLOCK with 644 signal pins and the
+three supply pins of section 3. Its obstructions cover the whole outline on
+every routing layer, so no wire of the parent may cross the block.
+
+2.2 Top pin map
+---------------
+
+The signal pins lie on three edges: the link inputs, the tower-sum input and
+the test controls on the west edge on Metal3, the link outputs on the east
+edge on Metal3, and the APB and board pins on the south edge on Metal2, near
+the centre line (x = 2,358.84 um). Pin positions are the centres of the pin
+shapes along their edge, as written by ``make handoff`` into the pin map of
+run T7 (variant unrepaired). They are given in the following table.
+
+=============  =====  =====  ======  ============================
+Port group     Pins   Edge   Layer   Position along the edge (um)
+=============  =====  =====  ======  ============================
+clk            1      west   Metal3  y = 1,566.18
+rst_n          1      west   Metal3  y = 1,174.74
+scan_en        1      west   Metal3  y = 1,579.62
+test_mode      1      west   Metal3  y = 1,575.42
+scan_in        20     west   Metal3  y = 1,097.46 to 1,586.34
+cell_valid     1      west   Metal3  y = 1,323.42
+cell_data      64     west   Metal3  y = 1,135.26 to 1,543.50
+cell_ready     1      west   Metal3  y = 1,327.62
+tsum_in        192    west   Metal3  y = 1,098.30 to 1,353.66
+tsum_out       192    east   Metal3  y = 1,099.14 to 1,353.66
+cluster_valid  1      east   Metal3  y = 1,375.50
+cluster_data   64     east   Metal3  y = 1,149.54 to 1,518.30
+cluster_ready  1      east   Metal3  y = 1,372.14
+scan_out       20     east   Metal3  y = 1,097.46 to 1,586.34
+pclk           1      south  Metal2  x = 2,543.52
+presetn        1      south  Metal2  x = 2,515.68
+psel           1      south  Metal2  x = 2,514.72
+penable        1      south  Metal2  x = 2,556.96
+pwrite         1      south  Metal2  x = 2,511.84
+paddr          12     south  Metal2  x = 2,159.52 to 2,556.00
+pwdata         32     south  Metal2  x = 2,161.44 to 2,512.80
+prdata         32     south  Metal2  x = 2,509.92 to 2,557.92
+pready         1      south  Metal2  x = 2,516.64
+pslverr        1      south  Metal2  x = 2,513.76
+vddp_good      1      south  Metal2  x = 2,510.88
+=============  =====  =====  ======  ============================
+
+2.3 Partition outline and pins
+------------------------------
+
+The partition is 2,314.08 by 1,065.96 um (2.467 mm2). All 248 signal pins
+lie on its south edge on Metal2, between x = 1,038.72 and 1,275.84 um, in
+the order of the following table (run P7).
+
+=============================================  =====  ============================
+Port groups                                    Pins   Position along the edge (um)
+=============================================  =====  ============================
+wr_valid, wr_addr, wr_data                     80     x = 1,038.72 to 1,114.56
+scan_in, scan_en, test_mode, rst_n, clk        8      x = 1,115.52 to 1,122.24
+ev_slice, ev_clear, ev_clear_half, ev_start,   6      x = 1,123.20 to 1,128.00
+ev_start_half
+seed_valid, seed_lane, seed_x, seed_y          28     x = 1,128.96 to 1,154.88
+mode_valid, mode_lane, mode_live, mode_x,      55     x = 1,155.84 to 1,207.68
+mode_y, mode_weight
+merged_valid, merged_index, merged_live,       31     x = 1,208.64 to 1,237.44
+merged_x, merged_y
+credit_valid, credit_index, credit_energy,     36     x = 1,238.40 to 1,272.00
+credit_count, credit_last, ev_done
+scan_out                                       4      x = 1,272.96 to 1,275.84
+=============================================  =====  ============================
+
+The partition's supply pins are its TopMetal1 straps, 10 um wide and
+1,065.96 um long: 46 VDD straps centred from x = 41.34 to 2,291.34 um and
+46 VSS straps from x = 16.34 to 2,266.34 um, both at a 50 um pitch. In the
+top, the partition's VDD pin is joined to VDDP and its VSS pin to VSS.
+
+3 Power
+=======
+
+3.1 Supplies and taps
+---------------------
+
+Each supply enters the top at six TopMetal2 taps, three on the north edge
+bus and three on the south one, at x = 786, 2,358 and 3,932 um. The taps are
+the supply pins of the abstract and are given in the following table.
+
+======  ============================  ============================  ============
+Supply  Tap centre, south (y, um)     Tap centre, north (y, um)     Tap size (um)
+======  ============================  ============================  ============
+VDD     11.00                         2,676.34                      30 x 20
+VSS     46.00                         2,641.34                      30 x 40
+VDDP    91.00                         2,596.34                      30 x 40
+======  ============================  ============================  ============
+
+The die has no power switch. The board switches VDDP and tells the top that
+the rail is good through ``vddp_good`` (section 5).
+
+3.2 Currents
+------------
+
+The currents in the following table are the power of the workload's
+full-load window at the typical corner, from the top's whole sign-off run on
+run T7 (variant unrepaired), divided by 1.20 V. The four partitions' 322.2 mW,
+four times the figure of their own run, is drawn from VDDP. The mean per tap assumes that the six
+taps of a supply share its current evenly, which no analysis has checked.
+The sizing load is 1.25 times full load, the load at which the
+specification's drop limit of 2% applies.
+
+======  ==============  ============  ==============  ====================
+Supply  Power (mW)      Current (mA)  Mean per tap    At the sizing load
+                                      (mA)            (mA)
+======  ==============  ============  ==============  ====================
+VDD     85.8            71.5          11.9            89.4
+VDDP    322.2           268.5         44.8            335.6
+VSS     408.0           340.0         56.7            425.0
+======  ==============  ============  ==============  ====================
+
+The partition's own whole sign-off run (run P7) gave 80.5 mW per partition
+(67.1 mA) over the same window. The static solve of the placed top's grid
+at the sizing load, with each partition drawing 75 mW (run T2, run record
+"clu_top: static drop of the top's grid"), put the top's own draw from VDD
+at about 65 mA.
+
+3.3 Static drop
+---------------
+
+The drops in the following table were taken over the full-load window by the
+sign-off runs named. The limits are the specification's shares of its 1.6%
+at full load.
+
+====================  =====================  ========  ==========================
+Supply and level      Worst drop             Limit     Run
+====================  =====================  ========  ==========================
+VDD, top              0.598% (7.18 mV)       1.0%      T7 (variant unrepaired)
+VDDP, top             0.112%                 1.0%      T7 (variant unrepaired)
+VSS, top              0.339%                 1.0%      T7 (variant unrepaired)
+VDD and VSS, inside   0.282% (3.4 mV)        0.6%      P7
+the partition
+====================  =====================  ========  ==========================
+
+4 Timing views and modes
+========================
+
+4.1 Corners
+-----------
+
+Each level has a Liberty view and SPEF at three corners, given in the
+following table. Each Liberty view is written by an OpenROAD run that loads
+its corner alone, because with several corners loaded ``write_timing_model``
+gives every view the slow corner's clock-to-output. Without a sign-off run's
+parasitics, ``make handoff`` extracts with the flow's rules, which are
+nominal, and scales the extracted capacitance by the factor in the table.
+
+======  ===================  ==========================  ============================  ===========
+Corner  Cells                Supply, temperature         SRAM view                     Capacitance
+======  ===================  ==========================  ============================  ===========
+slow    slow_1p08V_125C      1.08 V, 125 C               slow_1p08V_125C               1.12
+typ     typ_1p20V_25C        1.20 V, 25 C                typ_1p20V_25C                 1.00
+fast    fast_1p32V_m40C      1.32 V, -40 C               fast_1p32V_m55C               0.88
+======  ===================  ==========================  ============================  ===========
+
+The views are timed in the functional mode, from the level's functional SDC
+with its ``set_driving_cell`` lines left out, because ``write_timing_model``
+counts a port's driving cell into every arc. Clocks are propagated and their
+source latency is 0, so that the parent's tree sees this level's insertion
+delay from the view. The partition's view has no shift or sum-only mode, and
+the top's view times paths into the partitions by their own views, so paths
+inside a partition are not in it.
+
+The clock insertion delays written into the views (rising edge, earliest and
+latest register) are given in the following table. The top's figures come
+from run T7 (variant unrepaired).
+
+=========  =====  ==================  ==================  ==================
+Level      Clock  slow (ns)           typ (ns)            fast (ns)
+=========  =====  ==================  ==================  ==================
+clu_part   clk    1.159 to 1.726      0.752 to 1.127      0.532 to 0.802
+clu_top    clk    2.748 to 5.233      1.843 to 3.495      1.302 to 2.527
+clu_top    pclk   0.527 to 0.537      0.384 to 0.393      0.291 to 0.299
+=========  =====  ==================  ==================  ==================
+
+The partition's views from the flow's extraction give the same mean
+clock-to-output as the views that were written from run P7's sign-off
+parasitics (2.257, 1.448 and 0.998 ns at slow, typical and fast).
+
+4.2 Modes
+---------
+
+The modes and their constraints are given in the following table. The
+top's mode SDCs source their sibling files, which ``make handoff`` copies
+beside them. Every SDC also sources the sign-off command's ``sdc.tcl``,
+whose ``at_mean_arrival`` puts each port budget against the mean clock
+arrival at the registers. A timer without that file can give the budgets
+against the clock alone (``-clock clk``), as the file does before the clock
+tree, but its port figures then move by the mean insertion delay.
+
+========  ========  =======================  ==========================  =================================
+Level     Mode      SDC                      Clocks                      Test controls
+========  ========  =======================  ==========================  =================================
+clu_top   func      clu_top_func.sdc         clk 8.333 ns, pclk          test_mode 0, scan_en 0
+                                             33.333 ns
+clu_top   sum_only  clu_top_sum_only.sdc     as func                     as func, clamp register held 0
+clu_top   shift     clu_top_shift.sdc        clk and pclk 40 ns          test_mode 1, scan_en 1
+clu_part  func      clu_part_func.sdc        clk 8.333 ns                none
+clu_part  shift     clu_part_shift.sdc       clk 40 ns                   test_mode 1, scan_en 1
+========  ========  =======================  ==========================  =================================
+
+The top's modes share ``clu_top_common.sdc`` (uncertainty, 5% derates,
+drivers, loads and the pclk to clk handshake bounds), ``clu_top_ports.sdc``
+(the functional port budgets) and ``clu_top_async.sdc`` (the bounds of
+``rst_n``, ``presetn`` and ``vddp_good`` outside shift). The flow's own SDC
+``clu_top_flow.sdc`` is not a mode and is not handed off.
+
+4.3 Timing at hand-off
+----------------------
+
+The view runs report the worst functional slack of each level on the
+parasitics that they read, without the input drivers and with the clocks'
+source latency at 0. For the hand-off run on runs P7 and T7 (variant
+unrepaired) with the flow's extraction, these are given in the following
+table. The sign-off figures of the same layouts are given beside them.
+
+=========  ======  ==============  ==============  ==========================================
+Level      Corner  Setup (ns)      Hold (ns)       Sign-off, worst of all modes
+=========  ======  ==============  ==============  ==========================================
+clu_part   slow    +0.19           +0.05           setup +0.086 ns, hold +0.014 ns (P7)
+clu_part   typ     +1.75           +0.03
+clu_part   fast    +2.62           +0.01
+clu_top    slow    -5.63           -0.26           setup -5.633 ns, hold -0.156 ns (T7,
+                                                   variant unrepaired)
+clu_top    typ     +0.33           -0.17
+clu_top    fast    +2.55           -0.14
+=========  ======  ==============  ==============  ==========================================
+
+The top's views carry its open slack (section 8) until the final top
+replaces run T7.
+
+5 Power intent and sequences
+============================
+
+5.1 UPF
+-------
+
+``clu_top.upf`` (UPF 2.1) describes both domains, given in the following
+table.
+
+=======  ==============================  ===============  ===========================
+Domain   Elements                        Supply set       States
+=======  ==============================  ===============  ===========================
+top      the top itself (include scope)  always_on: VDD,  on in every state
+                                         VSS
+part     u_part0, u_part1, u_part2,      partitions:      on in func, off (CORRUPT)
+         u_part3                         VDDP, VSS        in sum_only
+=======  ==============================  ===============  ===========================
+
+The isolation is the clamps already in the RTL, one AND cell (``clamp_and``)
+on every partition output, in the top and on VDD. The UPF names them under
+``-instance`` with clamp value 0, location parent and the isolation signal
+``u_power_ctrl/clamp_release``, active low. The clamps pass while that
+register is 1 and hold 0 while it is 0, and ``test_mode`` holds them open.
+No level shifters are needed, because VDD and VDDP are the same voltage.
+
+5.2 Sequences
+-------------
+
+The partitions are on when CTRL.part_on is 1 and ``vddp_good`` is 1. CTRL
+resets to 0x00000001, so the power-up sequence runs after reset once the
+board reports a good rail. The power-down sequence is given in the following
+table, in ``clk`` cycles.
+
+====  ======  ==================================================================
+Step  By      Action
+====  ======  ==================================================================
+1     host    writes CTRL.part_on = 0
+2     block   drops ``cell_ready`` at the next event boundary, finishes and sends
+              the events in flight
+3     block   asserts the clamps, then the partition reset and the clock gate
+              one cycle apart
+4     block   sets STATUS.off = 1
+5     board   may drop VDDP once STATUS.off is 1, and lowers ``vddp_good``
+====  ======  ==================================================================
+
+The power-up sequence is given in the following table.
+
+====  ======  ==================================================================
+Step  By      Action
+====  ======  ==================================================================
+1     board   raises VDDP and then ``vddp_good`` once the rail is good
+2     host    writes CTRL.part_on = 1, unless it is still 1
+3     block   after the two-flop synchronizer, runs the partition clock
+4     block   holds the partition reset for 16 cycles and releases it
+5     block   releases the clamps two cycles later and sets STATUS.on = 1
+6     block   raises ``cell_ready``, and traffic resumes at an event boundary
+====  ======  ==================================================================
+
+When ``vddp_good`` falls while the partitions are on, the clamps assert
+within three cycles and the partition reset and clock gate follow. Every
+event that was loading, in process or waiting for its credits is discarded,
+each with an end record whose ``discarded`` bit is 1, DISCARDS counts them
+and FLAGS.lost is set. ``cell_ready`` then stays 0 until the power-up
+sequence. STATUS.off and STATUS.on are both 0 during a sequence.
+
+6 Scan
+======
+
+Twenty mux-D scan chains run from ``scan_in[i]`` to ``scan_out[i]`` while
+``test_mode`` and ``scan_en`` are 1, at a 40 ns shift clock on ``clk`` and
+``pclk``. In test mode the partition clock gates pass the clock, the clamps
+pass the partition outputs and each partition's reset is taken from the
+``rst_n`` pin. The chains
+were counted from the databases by ``make handoff``, which follows each chain
+from its scan input through buffers, delay cells and clamps to its scan
+output. Every chain keeps its polarity. The chains are given in the
+following table, from run P7 and run T7 (variant unrepaired).
+
+======  ==============================  ===============  ======  ==================
+Chains  Elements                        Flops per chain  Clock   Partition chain
+======  ==============================  ===============  ======  ==================
+0 to 3  u_part0                         1,395, 1,396,    clk     0 to 3
+                                        1,396, 1,396
+4 to 7  u_part1                         as above         clk     0 to 3
+8 to    u_part2                         as above         clk     0 to 3
+11
+12 to   u_part3                         as above         clk     0 to 3
+15
+16      the top's clk registers         3,113            clk
+17      the top's clk registers         3,112            clk
+18      the top's clk registers         3,112            clk
+19      the top's pclk registers        49               pclk
+======  ==============================  ===============  ======  ==================
+
+The chains hold 31,718 scan flops: 5,583 in each partition and 9,386 in the
+top, every scan flop of both databases. The longest chain is 3,113 flops, so
+one full load takes 3,113 shift cycles (124.5 us at 40 ns). The top's ten
+synchronizer stages are not scan flops. The macros' BIST inputs are tied
+off.
+
+7 Views
+=======
+
+``make handoff`` builds the views of both levels and checks them together.
+Its inputs are make variables, given in the following table with their
+defaults under the build folder.
+
+========================  ===============================================================
+Variable                  Default
+========================  ===============================================================
+HANDOFF_PART_DB           clu_part/results/ihp-sg13g2/clu_part/base/6_final.odb
+HANDOFF_TOP_DB            clu_top/results/ihp-sg13g2/clu_top/base/6_final.odb
+HANDOFF_PART_GDS          the partition's database with .gds for .odb
+HANDOFF_TOP_GDS           the top's database with .gds for .odb
+HANDOFF_PART_PARASITICS   signoff/clu_part/parasitics
+HANDOFF_TOP_PARASITICS    signoff/clu_top/parasitics
+========================  ===============================================================
+
+Each level's views go to ``handoff/<level>/`` under the build folder, as
+listed in the following table.
+
+==============================  ===============================================================
+File                            Content
+==============================  ===============================================================
+<level>.gds                     the level's layout, copied
+<level>.lef                     abstract, bloated obstructions on the occupied layers
+<level>_slow.lib, _typ, _fast   timing view of one corner (section 4.1)
+<level>_slow.spef, _typ, _fast  parasitics of the routed layout
+<level>.v, <level>_pg.v         final netlist without and with supply pins
+sdc/                            the SDC of each mode and the files it sources
+clu_top.upf                     the power intent (top only)
+pin_map.txt                     pins by group, edge, layer and position, supply taps
+scan_chains.txt                 each chain's ports, length, clock and the partition it crosses
+notes.txt                       the database, layout and source of each corner's parasitics
+logs/                           the OpenROAD logs of every step
+==============================  ===============================================================
+
+The SPEF of a corner is copied from the sign-off command's parasitics
+folder of the level when that folder exists. It must then hold all three
+corners and be newer than the database, or the target fails. Otherwise the
+flow's extraction writes it. ``notes.txt`` says which, and every view run
+fails when a loaded net of its layout has no parasitics. The netlists
+include the physical cells (fill and antenna diodes).
+
+The target fails on any missing input and on any failed check. The checks
+compare the GDS with its source, the netlists' ports, the Liberty pins and
+the pin map with the abstract's pins, the supply pins with those of the
+level, the Liberty voltages with their corners, the mean clock-to-output
+from fast to slow (which catches a view written with several corners
+loaded), the SPEF's design and nets, every mode's SDC and its sourced files,
+the UPF against its source, and the scan chains against the scan inputs.
+On run P7's partition and run T7's top (variant unrepaired), from an empty
+folder and without sign-off parasitics, the target passed every check in
+2 min 53 s with three OpenROAD runs at a time of one thread each.
+
+8 Open items
+============
+
+The items in the following table are open. Those from the sign-off runs
+stand in the sign-off pending list or among the known weaknesses of the
+project's status. Those marked as hand-off items were found while the views
+were built (section 7).
+
+======================  ==========================================================  ======================
+Item                    State                                                       Run
+======================  ==========================================================  ======================
+partition size          57,309 logic cells against at most 51,000 (1.7 times the    P7 sign-off
+                        planned 34,000), so the partition's whole run is open
+longest event           645 cycles against the specification's 640 for any cell     T7 sign-off bench
+                        order (mean 581)
+top setup and hold      setup -5.633 ns at slow on 1,694 endpoints (histogram       T7 (variant
+                        reads behind nets that the antenna diodes load), hold       unrepaired) sign-off
+                        -0.156 ns from ``cell_data`` into ``u_cell_rx``, output
+                        setup -0.454 ns from ``clamp_release`` to ``scan_out[11]``
+top flow after T7       repair rounds after global routing reach -0.979 ns as a     T8 to T14
+                        routed estimate (run T12), run T10's detailed routing
+                        stopped at 3,857 violations, and no later top has been
+                        routed in detail or signed off
+top clocks              port skew 0.604 ns against 0.5 ns on 4 of 583 port          T7 (variant
+                        registers                                                   unrepaired) sign-off
+top electrical          1,259 pins over slew at slow (worst 7.96 ns), 520 over      T7 (variant
+                        capacitance (worst 921.6 fF), 12 scan ports that meet       unrepaired) sign-off
+                        logic with no buffer
+flat timing             setup -5.738 ns at slow, -0.152 ns on a path into a         own check, T7 final
+                        partition, hold -0.113 ns at fast and -0.020 ns at slow     netlist
+top DRC rules           the top ran the kit's main rules only, and the extra rules  T7 sign-off
+                        ran on the partition's layout alone
+routed repair           the repair of the routed wiring was stopped as not          T7
+                        converging, so no repaired top exists
+fitted parasitics       the flow's layer parasitics were fitted to one layout at    T7
+                        the slow corner, and the fast corner uses the same values
+partition drop          not measured again under the top's TopMetal2 straps, which  T2
+under the straps        take the bus feed from 12 of the four partitions' 184 VSS
+                        straps
+tests                   mutant survivors (3 of 30 and 1 of 20 control in the top,   T7 and P7 sign-off
+                        4 of 30 and 3 of 20 in the partition), and the bench run
+                        rail_credits runs outside the sign-off command's runs
+UPF (hand-off)          the UPF names 380 clamps by their RTL hierarchy, while the  T7 final netlist
+                        final netlist is flat and holds 360, since the flow
+                        removed the 20 unloaded ``credit_index`` clamps; no tool
+                        has read the UPF, and the sign-off command does not judge
+                        it
+Liberty (hand-off)      the supplies are written as plain input pins without arcs,  hand-off run
+                        not as supply pins, and no view exists for shift or
+                        sum_only
+SDC (hand-off)          the port budgets need the sign-off command's ``sdc.tcl``    hand-off run
+                        (section 4.2)
+parasitics (hand-off)   the hand-off run used the flow's extraction, scaled, and    hand-off run
+                        the copy of sign-off parasitics was tested only on a
+                        folder made from that extraction
+top views (hand-off)    every view of the top comes from run T7 (variant            T7
+                        unrepaired) and must be built again from the final top
+======================  ==========================================================  ======================
