@@ -57,8 +57,6 @@ handoff:
 # ------------------------------------------------------------
 
 define handoff_level
-HANDOFF_OUT_$(1) := $(HANDOFF_DIR)/$(1)
-
 $(HANDOFF_DIR)/$(1)/$(1).gds: $$(HANDOFF_GDS_$(1))
 	mkdir -p $$(dir $$@)
 	cp $$< $$@
