@@ -435,9 +435,10 @@ level, the Liberty voltages with their corners, the mean clock-to-output
 from fast to slow (which catches a view written with several corners
 loaded), the SPEF's design and nets, every mode's SDC and its sourced files,
 the UPF against its source, and the scan chains against the scan inputs.
-On run P7's partition and run T7's top (variant unrepaired), from an empty
-folder and without sign-off parasitics, the target passed every check in
-2 min 53 s with three OpenROAD runs at a time of one thread each.
+On run P7's partition and run T7's top (variant unrepaired), at commit
+0c7f585, from an empty folder and without sign-off parasitics, the target
+passed all 60 checks in 2 min 34 s with three OpenROAD runs at a time of one
+thread each. The figures of sections 2, 4 and 6 come from that run.
 
 8 Open items
 ============
