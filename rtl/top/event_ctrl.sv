@@ -75,7 +75,8 @@ module event_ctrl #(
   // ============================================================
 
   // Halves alternate per event. An event holds its half from its first
-  // beat until every partition has given ev_done for it.
+  // beat until every partition has begun its credit records, which
+  // follow the last read of the credit sweep.
   logic [1:0][1:0] half_state;
   logic [1:0]      seeded;
   logic            next_half;
@@ -116,8 +117,6 @@ module event_ctrl #(
   assign bank_ok    = (owed_after == 2'd0) | ((owed_after == 2'd1) & ring_free);
   assign start_ok   = part_ready & ~rail_lost & ~drop_active & (discard_count == 3'd0) & (half_state[half_new] == FREE) & bank_ok;
 
-  assign idle = (half_state[0] == FREE) & (half_state[1] == FREE) & ~load_active & ~drop_active & ~beat_valid & ~link_open;
-
   // ============================================================
   // Start and partition completion
   // ============================================================
@@ -125,6 +124,9 @@ module event_ctrl #(
   logic       active_half;
   logic       active_busy;
   logic       start_now;
+  logic [3:0] swept_mask;
+  logic [3:0] swept_next;
+  logic       sweep_over;
   logic [3:0] done_mask;
   logic [3:0] done_next;
   logic [3:0] last_mask;
@@ -133,12 +135,15 @@ module event_ctrl #(
   logic       credits_complete;
 
   assign active_half      = ~start_half;
-  assign active_busy      = half_state[active_half] == ACTIVE;
   assign seed_enable      = (half_state[start_half] == LOADED) & ~seeded[start_half];
   assign start_now        = (half_state[start_half] == LOADED) & seeded[start_half] & ~active_busy & ~rail_lost;
+  assign swept_next       = swept_mask | credit_valid;
+  assign sweep_over       = (half_state[active_half] == ACTIVE) & (&swept_next);
   assign done_next        = done_mask | ev_done;
   assign last_next        = last_mask | (credit_valid & credit_last);
   assign credits_complete = active_busy & ~credits_taken & (&last_next);
+
+  assign idle = (half_state[0] == FREE) & (half_state[1] == FREE) & ~active_busy & ~load_active & ~drop_active & ~beat_valid & ~link_open;
 
   // Events lost with the rail: both halves if loaded, the event in
   // process unless its credits are complete, and one that ends loading
@@ -166,6 +171,8 @@ module event_ctrl #(
       load_half     <= 1'b0;
       drop_active   <= 1'b0;
       owed          <= 2'd0;
+      active_busy   <= 1'b0;
+      swept_mask    <= 4'd0;
       done_mask     <= 4'd0;
       last_mask     <= 4'd0;
       credits_taken <= 1'b0;
@@ -181,12 +188,19 @@ module event_ctrl #(
       load_active   <= 1'b0;
       drop_active   <= (loading | drop_active) & ~last_now;
       owed          <= 2'd0;
+      active_busy   <= 1'b0;
+      swept_mask    <= 4'd0;
       done_mask     <= 4'd0;
       last_mask     <= 4'd0;
       credits_taken <= credits_taken | credits_complete;
       ev_start      <= 1'b0;
     end else begin
       ev_start <= start_now;
+
+      // Sweep over, so the half may take the next event
+      if (sweep_over) begin
+        half_state[active_half] <= FREE;
+      end
 
       // Loading
       if (first_now & ~drop_active) begin
@@ -213,6 +227,8 @@ module event_ctrl #(
         seeded[start_half]     <= 1'b0;
         start_half             <= ~start_half;
         ev_start_half          <= start_half;
+        active_busy            <= 1'b1;
+        swept_mask             <= 4'd0;
         done_mask              <= 4'd0;
         last_mask              <= 4'd0;
         credits_taken          <= 1'b0;
@@ -220,13 +236,14 @@ module event_ctrl #(
 
       // Credits and completion of the event in process
       if (active_busy) begin
-        last_mask <= last_next;
+        swept_mask <= swept_next;
+        last_mask  <= last_next;
         if (credits_complete) begin
           credits_taken <= 1'b1;
         end
         if (&done_next) begin
-          half_state[active_half] <= FREE;
-          done_mask               <= 4'd0;
+          active_busy <= 1'b0;
+          done_mask   <= 4'd0;
         end else begin
           done_mask <= done_next;
         end
