@@ -33,16 +33,15 @@ module seed_select #(
   // Sequence
   // ============================================================
 
-  // Each pass turns the ring once while every slice keeps its two
-  // highest sums not yet taken, which become the seeds of two lanes.
-  // A strictly higher sum goes ahead, so ties go to the lower coarse
-  // index. Seeds wait for seed_enable, which comes once the previous
-  // event has started.
+  // One turn of the ring sorts every slice's candidates into a list of
+  // its LANES highest sums. A strictly higher sum goes ahead, so ties go
+  // to the lower coarse index. The list then leaves from its head, one
+  // lane a cycle, once seed_enable shows that the previous event has
+  // started.
   typedef enum logic [1:0] {
     IDLE,
     SCAN,
-    SEND_FIRST,
-    SEND_SECOND
+    SEND
   } state_t;
 
   state_t     state;
@@ -50,75 +49,88 @@ module seed_select #(
   logic [2:0] lane;
   logic       scan_end;
   logic       send_now;
-  logic       last_pass;
+  logic       send_end;
 
   assign ring_rotate = state == SCAN;
   assign ring_free   = state == IDLE;
   assign scan_end    = (state == SCAN) & (step == 4'(PER - 1));
-  assign send_now    = ((state == SEND_FIRST) | (state == SEND_SECOND)) & seed_enable;
+  assign send_now    = (state == SEND) & seed_enable;
+  assign send_end    = send_now & (lane == 3'(LANES - 1));
 
   // ============================================================
-  // Two best candidates per slice
+  // Highest candidates per slice
   // ============================================================
 
-  logic [SLICES-1:0]           first_valid;
-  logic [SLICES-1:0][21:0]     first_sum;
-  logic [SLICES-1:0][3:0]      first_index;
-  logic [SLICES-1:0][1:0]      first_corner;
-  logic [SLICES-1:0]           second_valid;
-  logic [SLICES-1:0][21:0]     second_sum;
-  logic [SLICES-1:0][3:0]      second_index;
-  logic [SLICES-1:0][1:0]      second_corner;
-  logic [SLICES-1:0][PER-1:0]  taken;
-  logic [SLICES-1:0]           candidate;
-  logic [SLICES-1:0]           above_first;
-  logic [SLICES-1:0]           above_second;
-
-  assign last_pass = (lane >= 3'(LANES - 2)) | ~(|second_valid);
+  logic [SLICES-1:0][LANES-1:0]        best_valid;
+  logic [SLICES-1:0][LANES-1:0][21:0]  best_sum;
+  logic [SLICES-1:0][LANES-1:0][3:0]   best_index;
+  logic [SLICES-1:0][LANES-1:0][1:0]   best_corner;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
-    assign candidate[s]    = (state == SCAN) & head_stored[s] & ~taken[s][step];
-    assign above_first[s]  = candidate[s] & (~first_valid[s] | (head_sum[s] > first_sum[s]));
-    assign above_second[s] = candidate[s] & ~above_first[s] & (~second_valid[s] | (head_sum[s] > second_sum[s]));
+    logic             candidate;
+    logic [LANES-1:0] above;
+
+    // The list is sorted with its valid entries first, so the head
+    // goes in at the first entry that it is above, and that entry and
+    // the ones behind it move back by one.
+    assign candidate = (state == SCAN) & head_stored[s];
+
+    for (genvar j = 0; j < LANES; j++) begin : g_above
+      assign above[j] = candidate & (~best_valid[s][j] | (head_sum[s] > best_sum[s][j]));
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        first_valid[s]  <= 1'b0;
-        second_valid[s] <= 1'b0;
-        taken[s]        <= '0;
+        best_valid[s] <= '0;
       end else if (flush | ring_load) begin
-        first_valid[s]  <= 1'b0;
-        second_valid[s] <= 1'b0;
-        taken[s]        <= '0;
-      end else if (send_now & (state == SEND_SECOND)) begin
-        first_valid[s]  <= 1'b0;
-        second_valid[s] <= 1'b0;
-        if (first_valid[s]) begin
-          taken[s][first_index[s]] <= 1'b1;
-        end
-        if (second_valid[s]) begin
-          taken[s][second_index[s]] <= 1'b1;
-        end
-      end else if (above_first[s]) begin
-        first_valid[s]  <= 1'b1;
-        second_valid[s] <= first_valid[s];
-      end else if (above_second[s]) begin
-        second_valid[s] <= 1'b1;
+        best_valid[s] <= '0;
+      end else if (send_now) begin
+        best_valid[s] <= best_valid[s] >> 1;
+      end else if (|above) begin
+        best_valid[s] <= {best_valid[s][LANES-2:0], 1'b1};
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (above_first[s]) begin
-        first_sum[s]     <= head_sum[s];
-        first_index[s]   <= step;
-        first_corner[s]  <= head_corner[s];
-        second_sum[s]    <= first_sum[s];
-        second_index[s]  <= first_index[s];
-        second_corner[s] <= first_corner[s];
-      end else if (above_second[s]) begin
-        second_sum[s]    <= head_sum[s];
-        second_index[s]  <= step;
-        second_corner[s] <= head_corner[s];
+    for (genvar j = 0; j < LANES; j++) begin : g_entry
+      logic [21:0] shift_sum;
+      logic [3:0]  shift_index;
+      logic [1:0]  shift_corner;
+      logic [21:0] next_sum;
+      logic [3:0]  next_index;
+      logic [1:0]  next_corner;
+
+      // taken when the head goes in here or ahead of here
+      if (j == 0) begin : g_first
+        assign shift_sum    = head_sum[s];
+        assign shift_index  = step;
+        assign shift_corner = head_corner[s];
+      end else begin : g_behind
+        assign shift_sum    = above[j-1] ? best_sum[s][j-1]    : head_sum[s];
+        assign shift_index  = above[j-1] ? best_index[s][j-1]  : step;
+        assign shift_corner = above[j-1] ? best_corner[s][j-1] : head_corner[s];
+      end
+
+      // taken when the list's head leaves as a seed
+      if (j == LANES - 1) begin : g_last
+        assign next_sum    = '0;
+        assign next_index  = '0;
+        assign next_corner = '0;
+      end else begin : g_ahead
+        assign next_sum    = best_sum[s][j+1];
+        assign next_index  = best_index[s][j+1];
+        assign next_corner = best_corner[s][j+1];
+      end
+
+      always_ff @(posedge clk) begin
+        if (send_now) begin
+          best_sum[s][j]    <= next_sum;
+          best_index[s][j]  <= next_index;
+          best_corner[s][j] <= next_corner;
+        end else if (above[j]) begin
+          best_sum[s][j]    <= shift_sum;
+          best_index[s][j]  <= shift_index;
+          best_corner[s][j] <= shift_corner;
+        end
       end
     end
   end
@@ -145,24 +157,16 @@ module seed_select #(
           SCAN: begin
             step <= step + 4'd1;
             if (scan_end) begin
-              state <= SEND_FIRST;
+              state <= SEND;
             end
           end
-          SEND_FIRST: begin
+          SEND: begin
             if (send_now) begin
-              state <= SEND_SECOND;
+              lane <= lane + 3'd1;
             end
-          end
-          SEND_SECOND: begin
-            if (send_now) begin
-              step <= 4'd0;
-              lane <= lane + 3'd2;
-              if (last_pass) begin
-                state      <= IDLE;
-                seeds_done <= 1'b1;
-              end else begin
-                state <= SCAN;
-              end
+            if (send_end) begin
+              state      <= IDLE;
+              seeds_done <= 1'b1;
             end
           end
           default: begin
@@ -179,21 +183,16 @@ module seed_select #(
 
   // Seed at the centre of the bin that holds the coarse bin's most
   // energetic stored cell, in units of 1/8 count
-  logic [SLICES-1:0]      send_valid;
   logic [SLICES-1:0][3:0] send_index;
   logic [SLICES-1:0][1:0] send_corner;
   logic [SLICES-1:0][1:0] band;
   logic [SLICES-1:0][1:0] pair;
   logic [SLICES-1:0][4:0] column;
   logic [SLICES-1:0][2:0] row;
-  logic                   second;
-
-  assign second = state == SEND_SECOND;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_port
-    assign send_valid[s]  = second ? second_valid[s] : first_valid[s];
-    assign send_index[s]  = second ? second_index[s] : first_index[s];
-    assign send_corner[s] = second ? second_corner[s] : first_corner[s];
+    assign send_index[s]  = best_index[s][0];
+    assign send_corner[s] = best_corner[s][0];
     assign band[s]        = (send_index[s] >= 4'd9) ? 2'd3 : (send_index[s] >= 4'd6) ? 2'd2 : (send_index[s] >= 4'd3) ? 2'd1 : 2'd0;
     assign pair[s]        = 2'(send_index[s] - {band[s], 1'b0} - {2'b00, band[s]});
     assign column[s]      = 5'(6 * s) + {2'b00, pair[s], 1'b0} + {4'b0000, send_corner[s][0]};
@@ -203,12 +202,12 @@ module seed_select #(
       if (!rst_n) begin
         seed_valid[s] <= 1'b0;
       end else begin
-        seed_valid[s] <= send_now & send_valid[s] & (lane + {2'b00, second} < 3'(LANES)) & ~flush;
+        seed_valid[s] <= send_now & best_valid[s][0] & ~flush;
       end
     end
 
     always_ff @(posedge clk) begin
-      seed_lane[s] <= lane + {2'b00, second};
+      seed_lane[s] <= lane;
       seed_x[s]    <= {column[s], 7'b1000000};
       seed_y[s]    <= {row[s], 9'b100000000};
     end
