@@ -38,23 +38,18 @@ module seed_select #(
   // to the lower coarse index. The list then leaves from its head, one
   // lane a cycle, once seed_enable shows that the previous event has
   // started.
-  typedef enum logic [1:0] {
-    IDLE,
-    SCAN,
-    SEND
-  } state_t;
-
-  state_t     state;
+  logic       scanning;
+  logic       sending;
   logic [3:0] step;
   logic [2:0] lane;
   logic       scan_end;
   logic       send_now;
   logic       send_end;
 
-  assign ring_rotate = state == SCAN;
-  assign ring_free   = state == IDLE;
-  assign scan_end    = (state == SCAN) & (step == 4'(PER - 1));
-  assign send_now    = (state == SEND) & seed_enable;
+  assign ring_rotate = scanning;
+  assign ring_free   = ~scanning & ~sending;
+  assign scan_end    = scanning & (step == 4'(PER - 1));
+  assign send_now    = sending & seed_enable;
   assign send_end    = send_now & (lane == 3'(LANES - 1));
 
   // ============================================================
@@ -73,7 +68,7 @@ module seed_select #(
     // The list is sorted with its valid entries first, so the head
     // goes in at the first entry that it is above, and that entry and
     // the ones behind it move back by one.
-    assign candidate = (state == SCAN) & head_stored[s];
+    assign candidate = scanning & head_stored[s];
 
     for (genvar j = 0; j < LANES; j++) begin : g_above
       assign above[j] = candidate & (~best_valid[s][j] | (head_sum[s] > best_sum[s][j]));
@@ -137,42 +132,34 @@ module seed_select #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state      <= IDLE;
+      scanning   <= 1'b0;
+      sending    <= 1'b0;
       step       <= 4'd0;
       lane       <= 3'd0;
       seeds_done <= 1'b0;
     end else begin
       seeds_done <= 1'b0;
       if (flush) begin
-        state <= IDLE;
-      end else begin
-        case (state)
-          IDLE: begin
-            if (ring_load) begin
-              state <= SCAN;
-              step  <= 4'd0;
-              lane  <= 3'd0;
-            end
-          end
-          SCAN: begin
-            step <= step + 4'd1;
-            if (scan_end) begin
-              state <= SEND;
-            end
-          end
-          SEND: begin
-            if (send_now) begin
-              lane <= lane + 3'd1;
-            end
-            if (send_end) begin
-              state      <= IDLE;
-              seeds_done <= 1'b1;
-            end
-          end
-          default: begin
-            state <= IDLE;
-          end
-        endcase
+        scanning <= 1'b0;
+        sending  <= 1'b0;
+      end else if (scanning) begin
+        step <= step + 4'd1;
+        if (scan_end) begin
+          scanning <= 1'b0;
+          sending  <= 1'b1;
+        end
+      end else if (sending) begin
+        if (send_now) begin
+          lane <= lane + 3'd1;
+        end
+        if (send_end) begin
+          sending    <= 1'b0;
+          seeds_done <= 1'b1;
+        end
+      end else if (ring_load) begin
+        scanning <= 1'b1;
+        step     <= 4'd0;
+        lane     <= 3'd0;
       end
     end
   end
