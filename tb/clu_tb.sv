@@ -535,6 +535,15 @@ module clu_tb;
 
     if (rst_n && cluster_valid && cluster_ready) take_beat(cluster_data);
 
+    // Heavy sinking also stops the link for 80 cycles once an event's
+    // second-last cluster record is next, so that the end record waits
+    // behind two held records.
+    if (sink_mode == SINK_HEAVY && rst_n && cluster_valid && cluster_ready && mon_event < n_events &&
+        ev_disposition[mon_event] == NORMAL && mon_beat == ev_out_count[mon_event] - 3) begin
+      sink_level = 1'b0;
+      sink_left = 80;
+    end
+
     sink_stalled = rst_n && cluster_valid && !cluster_ready;
     if (sink_stalled) mon_stalls++;
     stalled_data = cluster_data;
