@@ -239,9 +239,11 @@ partition answers ``ev_start`` with exactly ``LANES`` mode records, lane 0 first
 one per cycle. It then waits for the merged mode list, which the top sends as
 ``MODES`` entries, index 0 first, one per cycle, to every partition at once.
 After the credit sweep it sends ``MODES`` credit records, index 0 first, and
-then the record with ``credit_last`` = 1, then pulses ``ev_done``. The half of
-that event is then free. ``ev_start`` is sent only after the ``ev_done`` of the
-previous event, and the merged list only after the mode records.
+then the record with ``credit_last`` = 1, then pulses ``ev_done``. The records
+follow the last read of the sweep, so the half of that event is free from its
+first credit record, and the top may clear it and load a later event into it
+while the records are sent. ``ev_start`` is sent only after the ``ev_done`` of
+the previous event, and the merged list only after the mode records.
 
 While ``rst_n`` is 0 the partition drives every output to 0, holds no state of
 an event and ignores every input but ``ev_slice``.

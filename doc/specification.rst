@@ -274,26 +274,48 @@ takes 55 cycles when no write takes port B.
 
 Events are ping-ponged: event N is processed from one half while event N+1
 loads into the other. A full event of 1,024 cells needs 512 beats, so full
-events are link paced. The event rate is set by the time that each partition is
-busy with one event, budgeted in the following table for the worst case, in
-which the partition's whole share of the next event (256 writes) arrives two
-writes a cycle. The limit is 640 cycles for any cell order.
+events are link paced. The half of event N is freed once every partition has
+begun its credit records, which follow the last read of its credit sweep, and
+event N+2 may then begin to load. Event N starts when its seeds have been sent
+and event N-1 is done.
 
-================================================  ======
-Step                                              Cycles
-================================================  ======
-port registers, seed load, staggered lane start   8
-six iterations                                    330
-reads skipped for port B writes, at most          128
-mode records, merge, merged list                  40
-credit sweep, 2 cycles a cell, 48 cells a lane    96
-credit records                                    17
-total                                             619
-================================================  ======
+The event interval runs from the first accepted beat of event N+1 to that of
+event N+2. Its worst case is budgeted in the following table, in which the
+partition's whole share of event N+1 (256 writes) arrives two writes a cycle.
+The limit is 640 cycles for any cell order. The measured column is the longest
+interval of the workload run on commit eb9a199 (``make sim``, events 5 to 6,
+625 cycles), split into steps by probes in a scratch copy of that commit. In
+it the 105 reads skipped by partition 2, which the merge waited on, cost 97
+cycles, and 23 port B writes cost partition 3 another 22 cycles of its sweep.
+
+==================================================  ======  ========
+Step                                                Budget  Measured
+==================================================  ======  ========
+first beat of event N+1 to the start of event N     21      15
+port registers, seed load, staggered lane start     9       9
+six iterations                                      330     330
+reads skipped for port B writes, at most            128     119
+mode records, merge, merged list                    42      42
+credit sweep, 2 cycles a cell, 48 cells a lane      96      96
+sweep drain to the first credit record              10      10
+half freed to the first beat of event N+2           4       4
+total                                               640     625
+==================================================  ======  ========
+
+Event N can start 22 cycles after its own last beat (histogram ring load, one
+turn of 12 steps, one seed a cycle per lane), and event N+1 begins at least one
+cycle after that beat. When event N waits for event N-1 instead, it starts 19
+cycles after the half of event N-1 was freed, at most 15 cycles after the first
+beat of event N+1. The skipped reads are those of the partition that the merge
+waits on. Port B writes can also delay the sweep of another partition, but
+that sweep then ends at most 96 cycles after the last write of event N+1, so
+the interval stays below 630 cycles. The credit records (17 cycles) and
+``ev_done`` overlap the load of event N+2. The budget meets the limit with no
+margin, and like the iteration loop it leaves out contention at the divider.
 
 The credit sweep compares each cell with eight merged modes a cycle. The lanes
-of a partition split its 48 own bins, 12 each. Seed selection and the energy
-sort run in the top and overlap the neighbouring events.
+of a partition split its 48 own bins, 12 each. The energy sort runs in the top
+and overlaps the neighbouring events.
 
 6 Resets
 ========
