@@ -33,9 +33,65 @@ One workload event takes 645 cycles against the specification's 640 for any
 cell order, while the mean is 581. The merge waits on the partition with the
 most skipped reads. It stands in ``signoff/pending`` as
 ``event_cycles_longest``, and it is the reason on record should the merge be
-changed after the freeze.
+changed after the freeze. It was met after the freeze (see below).
 
 The partition's 57,309 logic cells exceed the 51,000 that its size check
 allows (1.5 times the planned 34,000). The nearest-mode credit of review case
 S2 needs 32 distance units in each partition to keep the event rate at
 LANES = 4. It stands in ``signoff/pending`` as ``clu_part:size:cells``.
+
+Changes after the freeze
+------------------------
+
+The goal on the longest workload event (at most 640 cycles for any cell order)
+failed at 645 cycles, so the top's event pipeline was changed. Probes in a
+scratch copy of the frozen RTL showed that the partitions were busy for 615
+cycles of that interval, within the old budget, while the partition that the
+merge waited on skipped 115 reads for port B writes. For the other 30 cycles
+they stood idle before the next event could start. That event had begun
+loading only when the event two before gave ``ev_done``, and its seeds came 33
+cycles after its last beat, so after a short event its load and seed selection
+were no longer hidden.
+
+The event controller now frees a half once every partition has begun its
+credit records, which follow the last read of the sweep, 18 cycles before
+``ev_done`` (commit 4298aea). Seed selection sorts every slice's four highest
+sums in one turn of the histogram ring instead of two, so that an event can
+start 22 cycles after its last beat instead of 34 (commits eb9a199 and
+6db041c). The results and the partition RTL are unchanged. The partition
+protocol in the interface document (section 6.1) and the event budget in the
+specification (section 5.3) follow the change. The budget now covers the
+whole interval and totals 640 cycles at worst, with no margin. The
+backpressure run also stops the link for 80 cycles once an event's second-last
+cluster record is next (commit 02d0587), because with the new timing its
+random stalls no longer made the sort's end record wait for the transmitter.
+
+The figures of the workload run (``make sim``) are given in the following
+table.
+
+=======================  ================  ==================  ==================
+Figure                   Frozen RTL        Half freed early    Both changes
+=======================  ================  ==================  ==================
+event_cycles             581               571                 570
+event_cycles_longest     645               633                 625
+full_load_start_ns       28,420            not taken           27,904
+full_load_end_ns         30,552            not taken           30,036
+=======================  ================  ==================  ==================
+
+The sign-off function checks (``signoff run signoff/clu_top.toml --only
+lock,design,bench,coverage,mutants``) on the frozen RTL and on commit 02d0587
+gave the figures in the following table. The four missed lines and the four
+surviving mutants are the same as before. The goals check was not among the
+checks run, so the goal itself was not judged there. The bench figure of 625
+cycles stands under its bar of 640.
+
+=======================  ========================  ========================
+Check                    Frozen RTL                Commit 02d0587
+=======================  ========================  ========================
+bench items              16 of 16                  16 of 16
+lines                    1,220 of 1,224 (99.67%)   1,209 of 1,213 (99.67%)
+branches                 502 of 510 (98.43%)       495 of 502 (98.61%)
+mutants, all             27 of 30                  27 of 30
+mutants, control         19 of 20                  19 of 20
+=======================  ========================  ========================
+
