@@ -285,8 +285,10 @@ first, one per cycle. It then waits for the merged mode list, which the top
 sends as ``MODES`` entries, index 0 first, one per cycle, to every partition
 at once. The sweep starts once ``MODES`` entries have arrived. After the
 credit sweep the partition sends ``MODES`` credit records, index 0 first, and
-then the record with ``credit_last`` = 1, then pulses ``ev_done``. The half of
-that event is then free. The top sends ``ev_start`` only after the
+then the record with ``credit_last`` = 1, then pulses ``ev_done``. The records
+follow the last read of the sweep, so the half of that event is free from its
+first credit record, and the top may clear it and load a later event into it
+while the records are sent. The top sends ``ev_start`` only after the
 ``ev_done`` of the previous event from every partition, and the merged list
 only after the mode records of all four.
 
