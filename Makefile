@@ -33,12 +33,12 @@ PART_GP  := $(BUILD)/clu_part/results/ihp-sg13g2/clu_part/base
 ci:
 	$(MAKE) -j2 ci-function ci-flow
 
-# lock, design, bench, coverage and mutants of the whole RTL, then the bench
-# run that needs the credit watch, which the sign-off command's builds lack
+# lock, design, bench, coverage and mutants of the whole RTL, then the smoke
+# run, which the sign-off bench list leaves out because it holds twelve runs
 ci-function:
 	signoff run signoff/clu_top.toml --only lock,design,bench,coverage,mutants \
 		--out $(CI_OUT)/ci_function -j 4
-	$(MAKE) sim TEST=rail_credits
+	$(MAKE) sim TEST=smoke
 
 # partition placed, then its checks beside the top's synthesis
 ci-flow:

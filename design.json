@@ -39,7 +39,6 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": [
-      "+test=smoke",
       "+test=workload",
       "+test=random",
       "+test=backpressure",
@@ -50,6 +49,7 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=power",
+      "+test=rail_credits",
       "+test=sumonly"
     ]
   },

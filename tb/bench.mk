@@ -18,7 +18,7 @@ TB_MODELS   := $(TB_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
                $(TB_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 TB_RTL      := $(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv) $(wildcard rtl/part/*.sv)
 TB_FLAGS    := --binary --timing -Wno-fatal -Wno-SPECIFYIGN --timescale 1ns/1ps \
-               -DFUNCTIONAL -DCLU_TB_PROBES --top-module clu_tb -j $(TB_THREADS)
+               -DFUNCTIONAL --top-module clu_tb -j $(TB_THREADS)
 
 .PHONY: sim sim-build
 

@@ -44,11 +44,15 @@ module clu_tb;
   localparam int          EITHER         = 1;
   localparam int          DISCARD        = 2;
 
-  localparam int          PHASE_WAITING    = 0;
-  localparam int          PHASE_COLLECTING = 1;
-  localparam int          PHASE_COLLECTED  = 2;
-  localparam int          CREDIT_RECORDS   = 4 * LANES + 1;
-  localparam int          TRIGGER_LIMIT    = 20000;
+  // Rail losses of rail_credits, in cycles after the last beat of the event
+  // in process: ev_start follows the beat by 36 cycles, the merged list by
+  // 395, and the credit records take cycles 518 to 534.
+  localparam int          LOSS_ITERATING  = 0;
+  localparam int          LOSS_LOADING    = 1;
+  localparam int          LOSS_SWEEPING   = 2;
+  localparam int          LOSS_COLLECTING = 3;
+  localparam int          LOSS_COLLECTED  = 4;
+  localparam int          LOSS_AFTER_LAST [5] = '{200, 200, 460, 524, 536};
 
   localparam int          SINK_ALWAYS    = 0;
   localparam int          SINK_LIGHT     = 1;
@@ -542,92 +546,6 @@ module clu_tb;
   end
 
   // ============================================================
-  // Credit phase watch
-  // ============================================================
-
-  // The merged mode list and the credit records pass between the partitions
-  // and the top inside clu_top, and no port shows when an event collects its
-  // credits. The watch reads them at the inputs of u_event_ctrl only to time
-  // a rail loss, and every check of the block stays on its ports.
-  bit           watch_on      = 1'b1;
-  int           watch_event   = 0;
-  int           watch_merged  = 0;
-  int           watch_records [4] = '{0, 0, 0, 0};
-  logic [3:0]   watch_last    = '0;
-
-  task automatic watch_restart(input int first_event);
-    watch_event = first_event;
-    watch_merged = 0;
-    watch_last = '0;
-    foreach (watch_records[p]) watch_records[p] = 0;
-  endtask
-
-  // The sign-off command's gate-level and mutant builds flatten the design,
-  // so the watch is compiled only where make sim asks for it.
-`ifdef CLU_TB_PROBES
-  localparam bit CREDIT_PROBES = 1'b1;
-
-  always @(posedge clk) begin : credit_watch
-    logic [3:0] valid;
-    logic [3:0] last;
-    valid = dut.u_event_ctrl.credit_valid;
-    last = dut.u_event_ctrl.credit_last;
-
-    if (watch_on && rst_n) begin
-      if (dut.u_event_ctrl.merged_valid) watch_merged++;
-      for (int p = 0; p < 4; p++) begin
-        if (valid[p]) begin
-          if (watch_last[p])
-            fail($sformatf("credit watch: partition %0d sends a record after its last one of event %0d", p, watch_event));
-          watch_records[p]++;
-          if (last[p] && watch_records[p] != CREDIT_RECORDS)
-            fail($sformatf("credit watch: partition %0d ends event %0d after %0d credit records", p, watch_event, watch_records[p]));
-          if (last[p]) watch_last[p] = 1'b1;
-        end
-      end
-      if (&watch_last) watch_restart(watch_event + 1);
-    end
-  end
-`else
-  localparam bit CREDIT_PROBES = 1'b0;
-`endif
-
-  // A partition midway through its credit records still has at least five to
-  // send, more than the three cycles that the clamps may take to assert, so
-  // the event cannot complete its credits before the rail loss.
-  function automatic bit credit_phase_now(input int target, input int phase);
-    bit sent;
-    bit midway;
-    sent = 1'b0;
-    midway = 1'b0;
-    for (int p = 0; p < 4; p++) begin
-      sent |= watch_records[p] > 0;
-      midway |= !watch_last[p] && watch_records[p] >= CREDIT_RECORDS / 2 && watch_records[p] <= CREDIT_RECORDS - 5;
-    end
-    case (phase)
-      PHASE_WAITING:    return watch_event == target && watch_merged > 0 && !sent;
-      PHASE_COLLECTING: return watch_event == target && midway;
-      default:          return watch_event == target + 1 && watch_merged == 0 && !sent;
-    endcase
-  endfunction
-
-  // Polls at every falling edge, so that a collected phase is seen in the
-  // first cycle after the last credit record was taken.
-  task automatic wait_credit_phase(input int target, input int phase);
-    longint start;
-    start = cycle;
-    forever begin
-      @(negedge clk);
-      if (credit_phase_now(target, phase)) return;
-      if (watch_event > target)
-        fail($sformatf("event %0d collected its credits, and the trigger for phase %0d never fired", target, phase));
-      if (cycle - start > longint'(TRIGGER_LIMIT))
-        fail($sformatf("no credit phase %0d of event %0d within %0d cycles (watch at event %0d)",
-                       phase, target, TRIGGER_LIMIT, watch_event));
-    end
-  endtask
-
-  // ============================================================
   // APB rules and master
   // ============================================================
 
@@ -1081,56 +999,78 @@ module clu_tb;
     reg_expect(REG_FLAGS, 32'h0, "FLAGS at the end");
   endtask
 
-  // Each rail loss is timed by the credit watch on event k, which has been
-  // taken in full. Events before k are sent normally, because an event starts
-  // only after the previous one has collected its credits. Event k + 1 loads
-  // into the half freed by event k - 1, so for the first and last loss the
-  // source pauses in the middle of event k + 1 to keep it loading.
+  // Event k loads alone once event k - 1 has been sent, and no event loads
+  // while it iterates, so its credit phases fall at fixed offsets from its last
+  // beat. Event k + 1 is let in halfway through k's iterations for the loading
+  // loss, and so that its first beat comes six cycles ahead of the collected
+  // loss, after k's credit sweep has read its cells. The collecting loss
+  // leaves at least eight records to come and the collected one falls two
+  // cycles after the last, so either one fails if the offsets drift.
   task automatic run_rail_credits();
-    int     phases    [3] = '{PHASE_WAITING, PHASE_COLLECTING, PHASE_COLLECTED};
-    string  names     [3] = '{"waiting for its credits", "collecting its credits", "with its credits collected"};
-    bit     pauses    [3] = '{1'b1, 1'b0, 1'b1};
+    string  names     [5] = '{"iterating", "iterating", "in its credit sweep", "collecting its credit records",
+                              "with its credit records collected"};
+    longint t_last;
+    int     phase;
     int     resume;
     int     target;
     int     first_lost;
     int     lost;
     int     later_lost;
     int     loading_drops;
-    int     counts    [4];
 
-    if (!CREDIT_PROBES) fail("rail_credits needs the credit watch: build the bench with +define+CLU_TB_PROBES (make sim)");
-    if (n_events < 12) fail("rail_credits case needs at least twelve events");
+    if (n_events < 18) fail("rail_credits case needs at least eighteen events");
     resume = 0;
     lost = 0;
     later_lost = 0;
     loading_drops = 0;
-    start_source(n_beats);
+    start_source(0);
 
-    for (int k = 0; k < 3; k++) begin
+    for (int k = 0; k < 5; k++) begin
+      phase = k;
+
       // target after one normal event since the resume
       target = -1;
       for (int e = resume + 1; e + 3 < n_events && target < 0; e++)
-        if (ev_stored[e] > 0 && ev_out_count[e] > 1 && ev_last_beat[e + 1] - ev_first_beat[e + 1] >= 3) target = e;
+        if (ev_seeded[e] == 4 && ev_out_count[e] > 1 && ev_last_beat[e + 1] - ev_first_beat[e + 1] >= 16) target = e;
       if (target < 0) fail($sformatf("rail_credits case has no event for rail loss %0d after event %0d", k, resume));
-      if (pauses[k]) src_limit = (ev_first_beat[target + 1] + ev_last_beat[target + 1] + 1) / 2;
 
-      // rail loss in the chosen credit phase
-      wait_credit_phase(target, phases[k]);
-      if (target >= events_accepted) fail($sformatf("credit watch names event %0d, which has not been taken in full", target));
-      if (mon_event > target) fail($sformatf("credit watch names event %0d, whose end record was already sent", target));
-      counts = watch_records;
+      // event k loads alone
+      src_limit = ev_first_beat[target];
+      wait_output(target);
+      wait_clk(20);
+      src_limit = ev_last_beat[target] + 1;
+      wait_beats(ev_last_beat[target] + 1);
+      t_last = ev_t_last[target];
+
+      // rail loss at its offset from the last beat
+      case (phase)
+        LOSS_LOADING: begin
+          while (cycle < t_last + longint'(LOSS_AFTER_LAST[LOSS_ITERATING])) @(negedge clk);
+          src_limit = n_beats;
+          wait_beats((ev_first_beat[target + 1] + ev_last_beat[target + 1] + 1) / 2);
+        end
+        LOSS_COLLECTED: begin
+          while (cycle < t_last + longint'(LOSS_AFTER_LAST[phase] - 6 - int'(in_mem[ev_first_beat[target + 1]][79:64]))) @(negedge clk);
+          src_limit = n_beats;
+          while (cycle < t_last + longint'(LOSS_AFTER_LAST[phase])) @(negedge clk);
+        end
+        default:
+          while (cycle < t_last + longint'(LOSS_AFTER_LAST[phase])) @(negedge clk);
+      endcase
+      if (mon_event > target) fail($sformatf("end record of event %0d was sent before its rail loss", target));
+      if ((phase == LOSS_LOADING || phase == LOSS_COLLECTED) && !src_in_event)
+        fail($sformatf("event %0d is not loading at the rail loss", target + 1));
       #(clk_period_ns / 4.0);
       vddp_good = 1'b0;
       rail_loss = 1'b1;
       src_no_gaps = 1'b1;
-      watch_on = 1'b0;
-      first_lost = phases[k] == PHASE_COLLECTED ? target + 1 : target;
+      first_lost = phase == LOSS_COLLECTED ? target + 1 : target;
       src_limit = n_beats;
-      if (pauses[k] && !src_in_event) fail($sformatf("event %0d is not loading at the rail loss", target + 1));
       if (src_in_event) loading_drops++;
-      $display("%0.3f ns: vddp_good falls with event %0d %0s (credit records %0d %0d %0d %0d, merged entries %0d), %0d events taken, %0s, records of event %0d next",
-               $realtime, target, names[k], counts[0], counts[1], counts[2], counts[3], watch_merged, events_accepted,
-               src_in_event ? $sformatf("event %0d loading", events_started - 1) : "no event loading", mon_event);
+      $display("%0.3f ns: rail loss %0d, vddp_good falls %0d cycles after the last beat of event %0d, event %0d %0s, %0s",
+               $realtime, k, cycle - t_last, target, target, names[phase],
+               src_in_event ? $sformatf("event %0d loading at beat %0d", events_started - 1, src_ptr - ev_first_beat[events_started - 1])
+                            : "no event loading");
 
       // every event started before the link closes is lost
       for (int i = 0; i < 8 || src_in_event; i++) begin
@@ -1160,8 +1100,6 @@ module clu_tb;
       ready_low_hold = 1'b0;
       ready_low_until = cycle + POWER_UP_MIN;
       resume = events_started;
-      watch_restart(resume);
-      watch_on = 1'b1;
       wait_status(STATUS_ON, STATUS_ON, "STATUS.on after the rail returns");
       @(negedge clk);
       rail_loss = 1'b0;
@@ -1175,10 +1113,8 @@ module clu_tb;
     // remaining events
     wait_output(n_events);
     wait_clk(50);
-    if (watch_event != n_events)
-      fail($sformatf("credit watch counted %0d events with credits collected, expected %0d", watch_event, n_events));
-    if (later_lost == 0 || loading_drops == 0)
-      fail($sformatf("rail losses met %0d later events and %0d loading events, the run needs both", later_lost, loading_drops));
+    if (later_lost < 2 || loading_drops < 2)
+      fail($sformatf("rail losses met %0d later events and %0d loading events, the run needs two of each", later_lost, loading_drops));
     reg_expect(REG_EVENTS, 32'(events_accepted), "EVENTS at the end");
     reg_expect(REG_CLUSTERS, 32'(clusters_seen), "CLUSTERS at the end");
     reg_expect(REG_DISCARDS, 32'(lost), "DISCARDS at the end");
