@@ -32,9 +32,17 @@ module clu_tb;
   localparam logic [31:0] STATUS_VDDP    = 32'h4;
   localparam logic [31:0] STATUS_LOST    = 32'h8;
 
-  // Power-up after the vddp_good or reset synchronizer: 16 cycles of
-  // partition reset and 2 cycles to the clamp release.
-  localparam longint      POWER_UP_MIN   = 18;
+  // Rising edges of clk at which cell_ready must still be 0 after a power-up
+  // starts. From vddp_good: two synchronizer stages, one edge to start the
+  // partition clock, 16 of partition reset and two to the clamp release. From
+  // rst_n: two more for the reset synchronizer. From the start of a part_on
+  // write: one edge for the write, the rest as from vddp_good.
+  localparam int          POWER_UP_RAIL  = 21;
+  localparam int          POWER_UP_RESET = 23;
+  localparam int          POWER_UP_CTRL  = 20;
+  // The clamps assert within three edges of a vddp_good fall, and cell_ready
+  // is registered one edge later.
+  localparam int          RAIL_CLOSE     = 4;
 
   localparam int          STALL_LIMIT    = 6000;
   localparam int          APB_WAIT_LIMIT = 400;
@@ -351,14 +359,21 @@ module clu_tb;
   bit           rail_loss         = 1'b0;
   bit           src_no_gaps       = 1'b0;
   bit           ready_low_hold    = 1'b0;
-  longint       ready_low_until   = 0;
+  longint       ctrl_on_edge      = -1000;
 
   // State, written by the source alone
   int           src_ptr           = 0;
   int           src_idle          = 0;
   bit           src_in_event      = 1'b0;
   int           src_restart_seen  = 0;
-  int           since_release     = 0;
+  int           reset_edges       = 0;
+  int           rail_up_edges     = 0;
+  int           rail_down_edges   = 0;
+  bit           rail_seen         = 1'b0;
+  int           rail_rises        = 0;
+  string        opening_cause     = "";
+  bit           link_was_open     = 1'b0;
+  int           openings_waiting [string];
   int           events_started    = 0;
   int           events_accepted   = 0;
   longint       src_accepts       = 0;
@@ -371,15 +386,45 @@ module clu_tb;
     // link rules at this edge
     if (cycle >= 2 && !rst_n && cell_ready)
       fail("cell_ready is 1 while rst_n is asserted");
-    if (rst_n && longint'(since_release) < POWER_UP_MIN && cell_ready)
-      fail($sformatf("cell_ready rose %0d cycles after rst_n was released, before the partitions could power up", since_release));
     if (rst_n && src_in_event && !cell_ready && !rail_loss)
       fail($sformatf("cell_ready fell inside event %0d", beat_event[src_ptr]));
     if (ready_low_hold && cell_ready)
       fail("cell_ready is 1 while the partitions are off");
-    if (cycle < ready_low_until && cell_ready)
-      fail("cell_ready rose before the power-up sequence could finish");
-    since_release = !rst_n ? 0 : since_release < 1000 ? since_release + 1 : since_release;
+
+    // isolation sequence as the link shows it
+    reset_edges = !rst_n ? 0 : reset_edges < 1000 ? reset_edges + 1 : reset_edges;
+    if (vddp_good && !rail_seen) begin
+      rail_up_edges = 0;
+      rail_rises++;
+      opening_cause = "vddp_good rose";
+    end
+    if (!vddp_good && rail_seen) rail_down_edges = 0;
+    rail_seen = vddp_good;
+    if (rail_up_edges < 1000) rail_up_edges++;
+    if (rail_down_edges < 1000) rail_down_edges++;
+    if (rst_n && reset_edges == 1) opening_cause = "rst_n was released";
+    if (rst_n && cell_ready) begin
+      if (reset_edges <= POWER_UP_RESET)
+        fail($sformatf("cell_ready is 1 at edge %0d after rst_n was released, before the partition reset and clamp release", reset_edges));
+      if (vddp_good && rail_up_edges <= POWER_UP_RAIL)
+        fail($sformatf("cell_ready is 1 at edge %0d after vddp_good rose, before the partition reset and clamp release", rail_up_edges));
+      if (cycle - ctrl_on_edge < longint'(POWER_UP_CTRL))
+        fail($sformatf("cell_ready is 1 at edge %0d after the part_on write began, before the partition reset and clamp release", cycle - ctrl_on_edge + 1));
+      if (!vddp_good && rail_down_edges > RAIL_CLOSE && !src_in_event)
+        fail($sformatf("cell_ready is 1 at edge %0d after vddp_good fell, outside the event that was loading", rail_down_edges));
+    end
+
+    // first edge of an open link after a power-up
+    if (rst_n && cell_ready && !link_was_open && opening_cause != "") begin
+      $display("%0.3f ns: cell link opens after %0s, %0s", $realtime, opening_cause,
+               cell_valid ? "the beat waiting is taken at its first edge" : "no beat waiting");
+      if (cell_valid) begin
+        if (!openings_waiting.exists(opening_cause)) openings_waiting[opening_cause] = 0;
+        openings_waiting[opening_cause]++;
+      end
+      opening_cause = "";
+    end
+    link_was_open = rst_n && cell_ready;
 
     // transfer
     if (cell_valid && !cell_ready) src_waits++;
@@ -600,12 +645,26 @@ module clu_tb;
     paddr = 12'($urandom);
   endtask
 
+  // STATUS.on means that the clamps are released, so it must read 0 while
+  // the rail is down and before the power-up sequence can have finished.
   task automatic reg_read(input logic [11:0] address, output logic [31:0] value);
     bit error;
     bit done;
+    bit rail_down;
+    int rises;
+    rail_down = !vddp_good && rail_down_edges > RAIL_CLOSE;
+    rises = rail_rises;
     apb_access(1'b0, address, '0, 1'b0, value, error, done);
     if (!done) fail($sformatf("APB read of 0x%03h was abandoned", address));
     if (error) fail($sformatf("APB read of 0x%03h returned pslverr", address));
+    if (address[11:2] == REG_STATUS[11:2] && (value & STATUS_ON) != 0) begin
+      if (rail_down && rail_rises == rises)
+        fail("STATUS.on reads 1 in an access that began after the clamps had to assert on a vddp_good fall");
+      if (vddp_good && rail_up_edges <= POWER_UP_RAIL)
+        fail($sformatf("STATUS.on reads 1 at edge %0d after vddp_good rose, before the clamp release", rail_up_edges));
+      if (reset_edges <= POWER_UP_RESET)
+        fail($sformatf("STATUS.on reads 1 at edge %0d after rst_n was released, before the clamp release", reset_edges));
+    end
   endtask
 
   task automatic reg_write(input logic [11:0] address, input logic [31:0] value);
@@ -738,10 +797,21 @@ module clu_tb;
              events_accepted, clusters_seen, drop_range, drop_full, discards_seen);
   endtask
 
+  // Each power-up must have found a beat waiting, taken at the link's first
+  // open edge, as often as the run asks.
+  task automatic expect_openings(input string cause, input int count);
+    int seen;
+    seen = openings_waiting.exists(cause) ? openings_waiting[cause] : 0;
+    if (seen < count)
+      fail($sformatf("cell link opened %0d times after %0s with a beat waiting, the run needs %0d", seen, cause, count));
+  endtask
+
   task automatic finish_run();
     wait_output(n_events);
     wait_clk(300);
     if (failed) return;
+    foreach (openings_waiting[cause])
+      $display("beats taken at the first open edge after %0s: %0d", cause, openings_waiting[cause]);
     $display("links: %0d cycles with a cell beat waiting, %0d cycles with a cluster record stalled", src_waits, mon_stalls);
     $display("test %s: %0d events, %0d cluster records checked, %0d discarded", test_name, n_events, clusters_seen, discards_seen);
     $display("BENCH PASS");
@@ -817,6 +887,7 @@ module clu_tb;
     wait_output(n_events);
     check_counters(second);
     reg_expect(REG_STATUS, STATUS_ON | STATUS_VDDP, "STATUS");
+    expect_openings("rst_n was released", 2);
   endtask
 
   // ============================================================
@@ -939,8 +1010,16 @@ module clu_tb;
     $display("%0.3f ns: vddp_good falls in event %0d at beat %0d of %0d with the records of event %0d next",
              $realtime, loss, src_ptr - ev_first_beat[loss], beats, mon_event);
 
-    // rest of the loading event is taken, then the link stays closed
-    wait_beats(ev_last_beat[loss] + 1);
+    // rest of the loading event is taken, then the link stays closed, and
+    // STATUS read at once must already show the clamps asserted
+    fork
+      begin
+        logic [31:0] status;
+        wait_clk(RAIL_CLOSE + 1);
+        reg_read(REG_STATUS, status);
+      end
+      wait_beats(ev_last_beat[loss] + 1);
+    join
     @(negedge clk);
     ready_low_hold = 1'b1;
     wait_output(loss + 1);
@@ -956,7 +1035,6 @@ module clu_tb;
     @(negedge clk);
     vddp_good = 1'b1;
     ready_low_hold = 1'b0;
-    ready_low_until = cycle + POWER_UP_MIN;
     wait_status(STATUS_ON, STATUS_ON, "STATUS.on after the rail returns");
     @(negedge clk);
     rail_loss = 1'b0;
@@ -987,7 +1065,8 @@ module clu_tb;
     reg_expect(REG_STATUS, STATUS_OFF | STATUS_VDDP, "STATUS with the rail up and part_on = 0");
     @(negedge clk);
     ready_low_hold = 1'b0;
-    ready_low_until = cycle + POWER_UP_MIN;
+    ctrl_on_edge = cycle;
+    opening_cause = "part_on was written 1";
     reg_write(REG_CTRL, 32'h1);
     wait_status(STATUS_ON, STATUS_ON, "STATUS.on after part_on = 1");
 
@@ -997,6 +1076,8 @@ module clu_tb;
     reg_expect(REG_CLUSTERS, 32'(clusters_seen), "CLUSTERS at the end");
     reg_expect(REG_DISCARDS, 32'(discards_seen), "DISCARDS at the end");
     reg_expect(REG_FLAGS, 32'h0, "FLAGS at the end");
+    expect_openings("vddp_good rose", 1);
+    expect_openings("part_on was written 1", 1);
   endtask
 
   // Event k loads alone once event k - 1 has been sent, and no event loads
@@ -1098,7 +1179,6 @@ module clu_tb;
       @(negedge clk);
       vddp_good = 1'b1;
       ready_low_hold = 1'b0;
-      ready_low_until = cycle + POWER_UP_MIN;
       resume = events_started;
       wait_status(STATUS_ON, STATUS_ON, "STATUS.on after the rail returns");
       @(negedge clk);
@@ -1122,6 +1202,7 @@ module clu_tb;
     reg_expect(REG_STATUS, STATUS_ON | STATUS_VDDP, "STATUS at the end");
     $display("rail losses: %0d events discarded, %0d of them after the event in its credit phase, %0d with an event loading",
              lost, later_lost, loading_drops);
+    expect_openings("vddp_good rose", 5);
   endtask
 
   task automatic run_sumonly();
@@ -1148,11 +1229,13 @@ module clu_tb;
     reg_expect(REG_STATUS, STATUS_OFF | STATUS_VDDP, "STATUS with the rail up and part_on = 0");
     @(negedge clk);
     ready_low_hold = 1'b0;
-    ready_low_until = cycle + POWER_UP_MIN;
+    ctrl_on_edge = cycle;
+    opening_cause = "part_on was written 1";
     reg_write(REG_CTRL, 32'h1);
     wait_status(STATUS_ON, STATUS_ON, "STATUS.on after part_on = 1");
     wait_output(n_events);
     check_counters(0);
+    expect_openings("part_on was written 1", 1);
   endtask
 
   // ============================================================
