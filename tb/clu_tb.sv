@@ -415,7 +415,7 @@ module clu_tb;
     end
 
     // first edge of an open link after a power-up
-    if (rst_n && cell_ready && !link_was_open && opening_cause != "") begin
+    if (rst_n && cell_ready && !link_was_open && opening_cause != "" && !failed) begin
       $display("%0.3f ns: cell link opens after %0s, %0s", $realtime, opening_cause,
                cell_valid ? "the beat waiting is taken at its first edge" : "no beat waiting");
       if (cell_valid) begin
@@ -1358,7 +1358,8 @@ module clu_tb;
 
     bring_up();
     case (test_name)
-      "smoke", "workload", "random", "backpressure", "fullbins", "edges", "modes", "zeroweight":
+      "smoke", "workload", "random", "backpressure", "fullbins", "edges", "modes", "zeroweight",
+      "sweep_writes":
         run_straight();
       "core_reset":   run_core_reset();
       "apb_reset":    run_apb_reset();
