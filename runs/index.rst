@@ -25,6 +25,7 @@ P4     synthesis               abc0, radix-4     -           -          -       
 P5     global route probe      base              -           -          -          0          -       -                         part_grt_probe
 P6     GDS, sign-off           base              +0.001      0          +0.017     0          0       1,014,135 um2 cells       part_cts, part_route
 P7     GDS, sign-off           names             +0.086      0          +0.014     0          0       1,021,360 um2 cells       part_signoff
+P8     sign-off, PASS          names             +0.086      0          +0.014     0          0       2,466,717 um2 die         part_signoff
 =====  ======================  ================  ==========  =========  =========  =========  ======  ========================  ====================
 
 The top's runs are given in the following table.

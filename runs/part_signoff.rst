@@ -84,3 +84,28 @@ DRC and router violations          0, 0
 
 The partition's timing views for the top were written from this database,
 one corner a session, on the parasitics of the same layout.
+
+Run P8, the partition signed off
+--------------------------------
+
+The locked limits now plan the partition at 57,000 logic cells, corrected at
+the first synthesis (56,683 at LANES = 4), since the first estimate of
+17,000 predated the credit of every cell to its nearest merged mode. The
+size check then passed on run P7's database as it stood, and the pending row
+for it was removed. The same database, with the RTL of the histogram change
+in the top around it for the bench, went through a whole run of its own at
+commit 9a5fb00 (``signoff run signoff/clu_part.toml -j 4``, 45 minutes, 37
+of them in drc)::
+
+    PASS  size         2 of 2 items passed, 46 s
+    PASS  slack        30 of 30 items passed, 266 s
+    PASS  drc          3 of 3 items passed, 2242 s
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS clu_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The run before it, on the same database at commit d52deae, had failed only
+on the stale pending row (``nothing fails under the pending row
+clu_part:size:cells: remove the row``). The figures of the passing run
+match run P7's: setup +0.086 ns (slow), hold +0.014 ns (fast), port skew
+0.156 ns, drop 0.282%, 80.5 mW, die 2,466,717 um2 against the outline goal
+of 2,470,000 um2, mutants 86.7% and 85%.
