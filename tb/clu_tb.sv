@@ -53,14 +53,14 @@ module clu_tb;
   localparam int          DISCARD        = 2;
 
   // Rail losses of rail_credits, in cycles after the last beat of the event
-  // in process: ev_start follows the beat by 36 cycles, the merged list by
-  // 395, and the credit records take cycles 518 to 534.
+  // in process: ev_start follows the beat by 25 cycles, the merged list takes
+  // cycles 384 to 399, and the credit records take cycles 507 to 523.
   localparam int          LOSS_ITERATING  = 0;
   localparam int          LOSS_LOADING    = 1;
   localparam int          LOSS_SWEEPING   = 2;
   localparam int          LOSS_COLLECTING = 3;
   localparam int          LOSS_COLLECTED  = 4;
-  localparam int          LOSS_AFTER_LAST [5] = '{200, 200, 460, 524, 536};
+  localparam int          LOSS_AFTER_LAST [5] = '{189, 189, 453, 513, 525};
 
   localparam int          SINK_ALWAYS    = 0;
   localparam int          SINK_LIGHT     = 1;
