@@ -428,7 +428,7 @@ top drop on VDD, VDDP, VSS           0.598%, 0.112%, 0.339%                T7, s
 8.1 Die
 -------
 
-The die is 4,717.68 by 2,687.34 um (12.68 mm2), an aspect of 1.76:1. It holds
+The die is 4,717.68 by 2,785.62 um (13.14 mm2), an aspect of 1.69:1. It holds
 four partition outlines around a horizontal spine that runs the full width at
 mid-height. The partitions take the corners: ``u_part0`` north-west and
 ``u_part1`` north-east in R0, ``u_part2`` south-west and ``u_part3``
@@ -445,8 +445,8 @@ Size                                Value
 partition outline                   2,314.08 x 1,065.96 um
 west, centre and east channels      29.76, 29.76 and 30.00 um
 die width                           2 outlines + channels = 4,717.68 um
-south margin, spine, north margin   26.46 um, 498.96 um (132 rows), 30.00 um
-die height                          2 outlines + spine + margins = 2,687.34 um
+south margin, spine, north margin   26.46 um, 597.24 um (158 rows), 30.00 um
+die height                          2 outlines + spine + margins = 2,785.62 um
 ==================================  ====================================================
 
 The die is larger than the plan's 3.6 by 1.9 mm, because both levels came out
@@ -456,7 +456,7 @@ taller than planned, because routing sets its height (section 8.2).
 8.2 Spine
 ---------
 
-The spine is 498.96 um tall (132 rows), from 1,092.42 to 1,591.38 um. The
+The spine is 597.24 um tall (158 rows), from 1,092.42 to 1,689.66 um. The
 plan sized it for about 800 nets across its middle, about 250 um of Metal3 and
 Metal5 at their capacity, but the histogram's own wiring needs more. At
 378 um (100 rows), where the top's cells with scan filled 60% of the spine,
@@ -468,6 +468,12 @@ to 132 rows, for 32% more horizontal tracks, which brings the top's cells to
 about 45% of it. Placement spread over the whole histogram region (a density
 of 0.52 from run T6 on) and a lower routing adjustment on Metal3 and Metal5
 then let global routing converge without overflow (runs T6 and T7).
+Detailed routing at 132 rows, with the histogram's gcells at about 1.3
+times their capacity, stalled at 3,857 violations after seven passes (run
+T10). The spine then grew to 158 rows (run T15 on), a fifth more tracks
+and area for the histogram, which keeps the die within the outline goal of
+13.2 mm2; with the histogram's read split into two stages, detailed
+routing converged to no violations (run T16).
 
 The spine follows the data from west to east in three placement regions:
 receiver, binner, write queues and histogram up to 53% of the width, event

@@ -47,6 +47,8 @@ T11    global route            signed-off P7     -1.321 (g)    -40.7      -0.275
 T12    global route            signed-off P7     -0.979 (g)    -6.43      -0.019     0           -       rebuilt from empty        top_route
 T13    global route            signed-off P7     -1.300 (g)    -8.85      -0.080     0           -       routed after the diodes   top_route
 T14    global route            signed-off P7     -0.993 (g)    -3.855     -0.307     0           -       a round after the diodes  top_route
+T15    detailed route, stop    signed-off P7     -0.101 (g)    -0.101     +0.046     0           1,089   597.24 um spine           top_closure
+T16    GDS                     signed-off P7     -0.012 (g)    -0.019     +0.045     0           0       histogram in two stages   top_closure
 =====  ======================  ================  ============  =========  =========  ==========  ======  ========================  ==================
 
 Run T4 was stopped during the router's overflow-removal passes (21 of 30)
@@ -69,3 +71,6 @@ Runs T9 to T11 share one placement and tree; T10 and T11 differ only in
 where the antenna diodes go. T10's DRC figure is the detailed router's count
 after its seventh pass, when the run was stopped. Run T12 was rebuilt from
 an empty folder (variant ``base``).
+Run T16's build folder was lost with its machine before its sign-off run,
+and runs P9 and T17 built both levels again from an empty folder (record
+top_closure).

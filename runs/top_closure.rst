@@ -1,0 +1,114 @@
+.. ============================================================
+.. top_closure.rst
+.. Closure runs of the top from run T15 on
+.. ============================================================
+
+clu_top: closure from run T15 on
+================================
+
+Causes read from run T12
+------------------------
+
+Run T12's database, routed afresh in a probe without its antenna diodes,
+read -0.125 ns of setup at slow, and every failing path of the core clock
+ended in the histogram's read registers or entry gates::
+
+  u_coarse_hist/g_coarse[13].write_second -> u_coarse_hist/read_peak[9]       -0.125 ns
+  u_coarse_hist/g_coarse[35].write_second -> .../g_coarse[35].u_entry_gate     -0.049 ns
+  u_binner/bin_coarse_hit[85]             -> u_coarse_hist/read_peak[17]      -0.008 ns
+
+The first path spends 7.7 ns in one cycle: the forwarding compare of a
+beat's 48 one-hot hits against the write stage's, a fanout to 36 multiplexer
+selects, and the read registers, across the histogram's 1.5 mm of spine.
+The second spends 4.1 ns in buf_1 and buf_2 fanout trees with up to 1.18 ns
+of slew. In the stage itself the antenna diodes' incremental routing took
+the first path to -0.979 ns; 625 nets broke the antenna rule after global
+routing, most of them long wires on one layer. Run T10's detailed routing
+stalled with the histogram's gcells at about 1.3 times capacity.
+
+Changes
+-------
+
+The following changes went into runs T15 and T16.
+
+- The histogram reads in a group stage and a merge stage, with its
+  forwarding compares made a cycle early (run record rtl_freeze, commit
+  54eeef7). No stage carries a select or a read line across the bank.
+- The spine grew from 132 to 158 rows (597.24 um), which keeps the die at
+  13.14 mm2 within the outline goal of 13.2 mm2 and gives the histogram a
+  fifth more tracks and area.
+- Placement's repair buffers every net longer than 500 um
+  (``repair_design -max_wire_length 500``). In run T15 that inserted 4,593
+  buffers on 2,330 nets.
+- Run T16 also holds the event pipeline change (run record rtl_freeze) and
+  places each partition's clock gate at its partition's clock pin after
+  global placement. In run T15 the placer had put the gates by their
+  enables, up to 1.75 mm from their pins, which gave the gated clocks 4.1 ns
+  of slew and 0.66 pF, and the tree builder balanced the register tree to
+  that late branch: the top's registers sat at 6.75 ns at slow against 4.72
+  ns in run T12. With the gates at their pins run T16's registers sat at
+  4.49 ns.
+
+Results at global routing
+-------------------------
+
+The routed estimate (slow corner, fitted layer parasitics) is given in the
+following table for the three runs.
+
+========================================  ==============  ==============  ==============
+Figure                                    T12             T15             T16
+========================================  ==============  ==============  ==============
+setup after the tree (ns)                 -0.231          -0.506          -0.173
+setup, first global routing (ns)          -1.454          -1.093          -0.946
+repair round 1 (ns)                       -0.192          -0.332          -0.145
+repair round 2 (ns)                       -0.132          -0.188          -0.010
+repair round 3 (ns)                       -0.241          -0.101          -
+antenna violations after the rounds       625             44              238
+diodes inserted                           1,084           128             373
+setup at the end of the stage (ns)        -0.979          -0.101          -0.012
+TNS at the end of the stage (ns)          -6.43           -0.101          -0.019
+hold at the end of the stage (ns)         -0.019          +0.046          +0.045
+overflow                                  0               0               0
+wire length (m)                           7.93            8.68            8.60
+========================================  ==============  ==============  ==============
+
+Run T16's second round ended within 0.1 ns, so the stage ran two rounds.
+
+Detailed routing of run T15
+---------------------------
+
+Run T15 was routed in detail on 7 threads while run T16 was built, as a
+test of the taller spine. Its violations fell faster than run T10's, as the
+following table gives, and it was stopped after five passes, once run T16
+had reached the end of global routing.
+
+=====  ============  ============
+Pass   T10           T15
+=====  ============  ============
+0      52,101        39,509
+1      24,028        16,527
+2      21,869        15,219
+3      9,343         2,202
+4      5,454         1,089
+5      4,532         stopped
+6      3,857         -
+=====  ============  ============
+
+Detailed routing of run T16
+---------------------------
+
+Run T16 went on from the end of its global routing (no overflow, setup
+-0.012 ns and TNS -0.019 ns on the routed estimate, hold +0.045 ns) to
+detailed routing on 12 threads, which converged in about 20 minutes. The
+violation counts after the router's passes, from its log, were 35,105,
+11,408, 10,316 and 468, and none at the end. The antenna check after it
+found 4,637 and then 129 violations, each mended by a round of diodes and
+routing, and none after the second round. Fill, the flow's final report and
+the GDS followed. The flow's own drop analysis reported a worst drop of
+20.2 mV (1.68%) on VDD; it feeds the grid from every top strap, unlike
+sign-off, whose sources are the design's taps.
+
+Run T16's build folder was lost before its sign-off run, with the machine
+that held it. Its figures above come from the flow's logs as they were read
+at the time; no report of them is kept. The partition and the top were then
+built again from an empty build folder at commit 641db79, whose flow and RTL are those of run T16 (runs P9 and T17).
