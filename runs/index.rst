@@ -26,6 +26,7 @@ P5     global route probe      base              -           -          -       
 P6     GDS, sign-off           base              +0.001      0          +0.017     0          0       1,014,135 um2 cells       part_cts, part_route
 P7     GDS, sign-off           names             +0.086      0          +0.014     0          0       1,021,360 um2 cells       part_signoff
 P8     sign-off, PASS          names             +0.086      0          +0.014     0          0       2,466,717 um2 die         part_signoff
+P9     sign-off, PASS          names             +0.086      0          +0.014     0          0       rebuilt from empty        part_signoff
 =====  ======================  ================  ==========  =========  =========  =========  ======  ========================  ====================
 
 The top's runs are given in the following table.
@@ -49,6 +50,7 @@ T13    global route            signed-off P7     -1.300 (g)    -8.85      -0.080
 T14    global route            signed-off P7     -0.993 (g)    -3.855     -0.307     0           -       a round after the diodes  top_route
 T15    detailed route, stop    signed-off P7     -0.101 (g)    -0.101     +0.046     0           1,089   597.24 um spine           top_closure
 T16    GDS                     signed-off P7     -0.012 (g)    -0.019     +0.045     0           0       histogram in two stages   top_closure
+T17    GDS, sign-off           signed-off P9     -0.309 (s)    -5.38      -0.189     0           0       rebuilt from empty        top_closure
 =====  ======================  ================  ============  =========  =========  ==========  ======  ========================  ==================
 
 Run T4 was stopped during the router's overflow-removal passes (21 of 30)

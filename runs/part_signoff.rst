@@ -109,3 +109,23 @@ clu_part:size:cells: remove the row``). The figures of the passing run
 match run P7's: setup +0.086 ns (slow), hold +0.014 ns (fast), port skew
 0.156 ns, drop 0.282%, 80.5 mW, die 2,466,717 um2 against the outline goal
 of 2,470,000 um2, mutants 86.7% and 85%.
+
+Run P9, the partition built again
+---------------------------------
+
+The build folder was lost with its machine, and the partition was built
+again from an empty folder at commit 641db79 (``make part-final``, 8
+threads, 37 minutes). Its sign-off run ended ``SIGNOFF FAIL`` only on the
+record item (``bench_event_cycles_longest: 625, recorded as 645``), since
+the event pipeline change had moved the longest event. The run was then
+made again with ``--record`` (``signoff run signoff/clu_part.toml -j 6
+--record``)::
+
+    PASS  mutants      2 of 2 items passed, 1160 s
+    PASS  drc          3 of 3 items passed, 2699 s
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS clu_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures equal run P8's to the picosecond: setup +0.086 ns (slow), hold
++0.014 ns (fast), die 2,466,717 um2; power 81.8 mW. The partition's own
+scan shift (``make scan-sim SCAN_LEVEL=part``) passes on its final netlist.

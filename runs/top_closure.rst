@@ -112,3 +112,55 @@ Run T16's build folder was lost before its sign-off run, with the machine
 that held it. Its figures above come from the flow's logs as they were read
 at the time; no report of them is kept. The partition and the top were then
 built again from an empty build folder at commit 641db79, whose flow and RTL are those of run T16 (runs P9 and T17).
+
+Run T17, signed off
+-------------------
+
+Run T17 is the flow of commit 779cba8 from an empty build folder
+(``make top-route`` on 12 threads, after the partition's run P9 and its
+views), signed off with ``signoff run signoff/clu_top.toml -j 8`` (17
+minutes)::
+
+    OPEN  slack        51 of 63 items passed
+    FAIL  electrical   nothing fails under the pending row clu_top:electrical: remove the row
+    FAIL  clocks       nothing fails under the pending row clu_top:clocks: remove the row
+    ERROR ir           power.sources: ['TopMetal2', 786.0, 2641.34] lies on no wire of VSS
+    FAIL  levels       build/signoff/clu_part/report.json says FAIL
+    FAIL  record       9 of 19 items passed
+    SIGNOFF FAIL clu_top (not signed off): 25 passed
+
+The slack items read setup -0.309 ns at slow on 47 endpoints
+(``u_seed_select/ring_rotate`` to ``u_coarse_hist/ring_valid[31]``, TNS
+-5.38 ns), output setup -0.096 ns from ``clamp_release`` to ``scan_out[1]``,
+and hold -0.189 ns at slow, -0.092 ns at typ and -0.077 ns at fast on 242
+to 323 scan data pins between distant registers. Electrical and clocks pass
+(the pending rows for them were removed), as do drc, lvs, antenna, routing,
+equiv, gatesim, crossings and mutants. The north supply taps moved up with
+the taller spine, so ``[power]`` in ``signoff/clu_top.toml`` now holds the
+taps as the floorplan's log prints them; ``signoff run ... --only ir`` then
+passed with a worst drop of 8.59 mV (0.716%). The levels item failed
+because the partition's run of the same day failed only on its record,
+which its run with ``--record`` then wrote (run P9, record part_signoff).
+The record item compares against run T7's recorded figures, and no run of
+the top has been made with ``--record`` since.
+
+Own checks on run T17's final netlist: ``make clamp-check`` passes (90 of
+95 output bits of each partition clamped, 5 unloaded), ``make fourstate``
+passes, ``make scan-sim SCAN_LEVEL=top`` passes (32,427 scan flops on
+their chains), and ``make flat-timing`` with run P9's netlists fails:
+setup -0.510 ns at slow and hold -0.271 ns at slow and -0.123 ns at fast
+in every mode, with hold through the partitions' inputs at +0.106 ns and
+through their outputs at +0.423 ns (fast).
+
+Repair of the routed top
+------------------------
+
+``make top-eco`` (``flow/clu_top/eco_stage.tcl``) repairs a copy of run
+T17's routed top on sign-off's parasitics as variant ``eco``. Its first
+start stopped in OpenSTA's fanout count (a crash in CheckFanouts), which
+the stage no longer reports. On its second start it read setup -0.309 ns
+and hold -0.189 ns before the repair, inserted 17 buffers for fanout, 509
+hold buffers and 10 resized cells, left setup in the histogram's ring path
+at about the same figure, and sent 1,069 nets back to the router, whose
+passes reached no violations. The variant has not been through the final
+report, the GDS or a sign-off run, so its figures are not results.

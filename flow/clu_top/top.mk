@@ -144,3 +144,22 @@ top-ir-maps:
 	$(PYTHON) flow/clu_part/ir_map.py $(TOP_IR_DIR)/VDD.voltage.csv doc/img/clu_top_ir_vdd.png
 	$(PYTHON) flow/clu_part/ir_map.py $(TOP_IR_DIR)/VDDP.voltage.csv doc/img/clu_top_ir_vddp.png --pixel 10 --dot 12
 	$(PYTHON) flow/clu_part/ir_map.py $(TOP_IR_DIR)/VSS.voltage.csv doc/img/clu_top_ir_vss.png --ground
+
+# ------------------------------------------------------------
+# Repair of the finished top
+# ------------------------------------------------------------
+
+# eco_stage.tcl repairs a copy of the finished top (variant base) on the
+# sign-off command's parasitics and writes variant eco, which the flow's
+# final report and GDS steps then finish.
+TOP_ECO_RESULTS = $(TOP_BUILD)/results/ihp-sg13g2/clu_top/eco
+ECO_SPEF_DIR   ?= $(abspath $(BUILD))/signoff/clu_top/parasitics
+.PHONY: top-eco
+top-eco:
+	test -f $(ECO_SPEF_DIR)/slow_1p08V_125C.spef && test -f $(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
+	rm -rf $(TOP_ECO_RESULTS) && mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill.sdc \
+	  $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/
+	$(ORFS_TOP) FLOW_VARIANT=eco ECO_SPEF_DIR=$(ECO_SPEF_DIR) RUN_SCRIPT=$(abspath flow/clu_top/eco_stage.tcl) \
+	  RUN_LOG_NAME_STEM=6_eco run
+	$(ORFS_TOP) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
