@@ -131,3 +131,16 @@ only in test mode. The bound in mutant 19 of the partition comes from a search
 over window positions, not from a proof. The sweep_writes run catches no
 survivor, and it stays in the partition's list for the port-B writes that it
 places between credit reads.
+
+4 Draw of run T17 and run P9
+============================
+
+The sign-off runs of run T17 (top, commit 779cba8) and run P9 (partition,
+commit 641db79) drew again after the histogram and event pipeline changes.
+The top's survivors are 6 (mode_merge, line 202), 16 (apb_regs, line 140),
+18 (part_clamp, line 45) and 95 in control (lane, line 362), the same
+points as 5, 16, 18 and 94 above, and one new one: 28, bit 1 of the
+occupancy count of bin 310 of partition 0 held at 0 (``part_ctrl``, its
+memory write). Survivor 28 has not yet been traced or run by hand, and
+stays listed as a weakness of the tests. The partition's survivors are 7,
+18, 23, 90, 92 and 110, the same points as 8, 19, 24, 90, 92 and 110 above.
