@@ -126,3 +126,34 @@ branches                 502 of 510 (98.43%)       495 of 502 (98.61%)
 mutants, all             27 of 30                  27 of 30
 mutants, control         19 of 20                  19 of 20
 =======================  ========================  ========================
+
+Ring select from the scan register
+----------------------------------
+
+Reason: the slack item of run T17's sign-off read -0.309 ns of setup at
+the slow corner on 47 endpoints, from ``u_seed_select/ring_rotate`` to the
+histogram's ring entries (``u_coarse_hist/ring_valid[31]`` the worst,
+TNS -5.38 ns). The entries chose between loading and turning on
+``ring_load``, which combines four signals (the histogram's due flag, its
+drop, the flush and seed_select's ``ring_free``, itself made from two
+registers) before it fans out to the 1,200 ring flops across the spine.
+
+Change: the entries now choose on ``ring_rotate``, which is seed_select's
+scan register itself, so the wide select starts at a register. The ring's
+clock still runs only on ``ring_load | ring_rotate``. Whenever that clock
+runs, both selects give the same next state, because ``ring_load`` holds
+``ring_free``, which is low whenever ``ring_rotate`` is high.
+``make ring-select-proof`` proves with Yosys's SAT solver that the two are
+never high together, on the real ``coarse_hist`` and ``seed_select`` joined as
+in ``clu_top`` with every flop free, and it checks that the same proof
+finds a counterexample once the histogram's ``ring_free`` is cut from
+seed_select. In test mode the ring's clock runs in every cycle and an entry
+with neither select now loads where it used to turn; scan capture of the
+ring is the only behaviour that changes.
+
+The sign-off function checks (``signoff run signoff/clu_top.toml --only
+lock,design,bench,coverage,mutants -j 4``) on the change: bench 16 of 16,
+lines 1,269 of 1,273 (99.69%), branches 500 of 507 (98.62%), mutants 27 of
+30 and control 19 of 20 with the same survivors (6, 16, 18, 28 and 95 in
+control) as the draw of run T17, and the workload's figures unchanged
+(event_cycles 570, event_cycles_longest 625).

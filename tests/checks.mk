@@ -176,3 +176,34 @@ flat-timing:
 	  done; \
 	done; \
 	exit $$failed
+
+# ============================================================
+# Ring select proof
+# ============================================================
+
+# The histogram's ring entries choose between loading and turning on
+# ring_rotate alone, which is safe only if ring_load and ring_rotate are
+# never high together. The proof takes the real coarse_hist and
+# seed_select, joined as in clu_top, with every flop free in its one step,
+# so it holds in every state. The same proof with the histogram's
+# ring_free cut from seed_select must find a counterexample; if it does
+# not, the proof cannot fail and the target fails.
+RING_PROOF_WORK := $(CHECKS_DIR)/ring_select
+RING_PROOF_RTL  := rtl/common/clock_gate.sv rtl/top/coarse_hist.sv rtl/top/seed_select.sv \
+                   tests/formal/ring_select_pair.sv
+RING_PROOF_CMD   = read_liberty -lib $(CHECKS_LIB); \
+                   read_slang $(RING_PROOF_RTL) --top ring_select_pair -G BROKEN=$(1); \
+                   proc; flatten; async2sync; opt_clean; \
+                   sat -seq 1 -prove clash 0 -verify -show-ports
+
+.PHONY: ring-select-proof
+ring-select-proof:
+	@mkdir -p $(RING_PROOF_WORK)
+	@yosys -q -l $(RING_PROOF_WORK)/proof.log -p "$(call RING_PROOF_CMD,0)" > /dev/null 2>&1 \
+	  && grep -q 'no model found: SUCCESS' $(RING_PROOF_WORK)/proof.log \
+	  || { echo "ring select proof: FAIL, see $(RING_PROOF_WORK)/proof.log"; exit 1; }
+	@if yosys -q -l $(RING_PROOF_WORK)/broken.log -p "$(call RING_PROOF_CMD,1)" > /dev/null 2>&1; then \
+	  echo "ring select proof: FAIL, the cut pair was proved too ($(RING_PROOF_WORK)/broken.log)"; exit 1; fi
+	@grep -q 'model found: FAIL' $(RING_PROOF_WORK)/broken.log \
+	  || { echo "ring select proof: FAIL, the cut pair gave no counterexample ($(RING_PROOF_WORK)/broken.log)"; exit 1; }
+	@echo "ring select proof: PASS (proved; the cut pair fails as it should)"

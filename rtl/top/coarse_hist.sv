@@ -355,6 +355,14 @@ module coarse_hist (
   // Each slice is a ring of 12 entries that seed_select turns one step
   // a cycle, so that its head shows coarse bins 0 to 11 in order. The
   // ring is clocked only while it loads or turns.
+  //
+  // The entries choose between loading and turning on ring_rotate, which
+  // comes straight from seed_select's scan register, and not on
+  // ring_load, which is four signals combined: the select reaches 1,200
+  // flops across the spine, and the combined select was the slowest path
+  // of the routed top. The two selects give the same next state whenever
+  // the ring's clock runs, since ring_load holds ring_free, which is low
+  // while ring_rotate is high (make ring-select-proof proves it).
   logic                     ring_clk;
   logic [COARSE-1:0]        ring_valid;
   logic [COARSE-1:0][21:0]  ring_sum;
@@ -371,14 +379,14 @@ module coarse_hist (
     localparam int NEXT = (k % PER == PER - 1) ? k - (PER - 1) : k + 1;
 
     always_ff @(posedge ring_clk) begin
-      if (ring_load) begin
-        ring_valid[k]  <= valid[k];
-        ring_sum[k]    <= sum[k];
-        ring_corner[k] <= corner[k];
-      end else begin
+      if (ring_rotate) begin
         ring_valid[k]  <= ring_valid[NEXT];
         ring_sum[k]    <= ring_sum[NEXT];
         ring_corner[k] <= ring_corner[NEXT];
+      end else begin
+        ring_valid[k]  <= valid[k];
+        ring_sum[k]    <= sum[k];
+        ring_corner[k] <= corner[k];
       end
     end
   end
