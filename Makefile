@@ -53,7 +53,7 @@ ci-part:
 
 ci-top:
 	$(MAKE) top-synth
-	signoff run signoff/clu_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
+	signoff run signoff/clu_top.toml -D variant=base --early $(TOP_RESULTS)/1_2_yosys.v
 
 # ============================================================
 # Sign-off of every level
@@ -74,9 +74,9 @@ signoff:
 	step signoff run signoff/clu_part.toml -j $(NUM_CORES); \
 	step $(MAKE) part-views PART_SPEF_DIR=$(BUILD)/signoff/clu_part/parasitics; \
 	step $(MAKE) top-route; \
-	step signoff run signoff/clu_top.toml --only slack --out $(SIGNOFF_TOP_BASE) -j $(NUM_CORES); \
+	step signoff run signoff/clu_top.toml -D variant=base --only slack --out $(SIGNOFF_TOP_BASE) -j $(NUM_CORES); \
 	step $(MAKE) top-eco ECO_SPEF_DIR=$(abspath $(SIGNOFF_TOP_BASE))/parasitics; \
-	step signoff run signoff/clu_top.toml -D variant=eco -j $(NUM_CORES); \
+	step signoff run signoff/clu_top.toml -j $(NUM_CORES); \
 	step $(MAKE) scan-sim SCAN_LEVEL=part; \
 	step $(MAKE) scan-sim SCAN_LEVEL=top TOP_NETLIST_DIR=$(TOP_ECO_DIR); \
 	step $(MAKE) clamp-check TOP_NETLIST_DIR=$(TOP_ECO_DIR); \

@@ -134,7 +134,7 @@ top-drop:
 # Early sign-off on the placed database, else on the synthesised netlist
 TOP_EARLY = $(firstword $(wildcard $(TOP_RESULTS)/3_place.odb) $(TOP_RESULTS)/1_2_yosys.v)
 top-early:
-	signoff run signoff/clu_top.toml --early $(TOP_EARLY)
+	signoff run signoff/clu_top.toml -D variant=base --early $(TOP_EARLY)
 
 # Drop maps of the three supplies from the top's sign-off run, written to doc/img.
 # VDDP reaches the top's analysis only at the four partitions' pins.
