@@ -15,7 +15,7 @@
     "files": ["rtl/common/*.sv", "rtl/top/*.sv", "tb/clu_tb.sv"],
     "inc": [],
     "instance": "dut.u_part0",
-    "plusargs": ["+test=workload", "+test=edges", "+test=sweep_writes"]
+    "plusargs": ["+test=workload", "+test=edges", "+test=sweep_writes", "+test=bincounts"]
   },
   "spec": "doc/specification.rst",
   "model": "model/clu_model.py",

@@ -747,6 +747,197 @@ def check_credit_to_second_group(strays):
 
 
 # ============================================================
+# Bin counts
+# ============================================================
+
+# Rows of each edge shower and the y it centres on. The strongest cells
+# lie within EDGE_CORE counts of that y and hold the mode there, and the
+# cells of the rows beside it within EDGE_BORDER counts of the row border,
+# so that the lane's kernel takes every cell of both edge columns. A
+# halo-side cell on the mode would not move it, so those keep 3 counts
+# from the edge.
+EDGE_GROUPS = (((0, 1, 2), 96), ((3, 4, 5), 288), ((6, 7), 448))
+EDGE_CORE   = 10
+EDGE_BORDER = 12
+
+# Row groups seeded from the west side of every slice edge, the other
+# groups from the east side. Modes of the two sides stand at least two
+# rows apart, so they never merge.
+EDGE_PATTERNS = ((0, 2), (1,))
+
+# Strong pairs of bins in the middle columns take the lanes that the
+# edge showers leave, so that no weak coarse bin is seeded.
+DECOY_ROWS = (0, 3, 6)
+
+
+def edge_bins(rng, count, west_groups):
+    """Bins of the edge showers, and the lanes that they take per slice."""
+    bins = {}
+    lanes = [0] * model.PARTITIONS
+    for boundary in range(1, model.PARTITIONS):
+        edge = 16 * model.SLICE_COLUMNS * boundary
+        for group, (rows, centre) in enumerate(EDGE_GROUPS):
+            west = group in west_groups
+            lanes[boundary - 1 if west else boundary] += 1
+            for row in rows:
+                low, high = 64 * row, 64 * row + 63
+                core = low <= centre <= high
+                if core:
+                    low, high = max(low, centre - EDGE_CORE), min(high, centre + EDGE_CORE)
+                elif high < centre:
+                    low = high - EDGE_BORDER + 1
+                else:
+                    high = low + EDGE_BORDER - 1
+                for column_west in (True, False):
+                    seeding = column_west == west
+                    energy = (3200, 3600) if seeding and core else (1000, 1400)
+                    reach = (0, 3) if seeding else (3, 6)
+                    cells = []
+                    for _ in range(count):
+                        offset = rng.randint(*reach)
+                        x = edge - 1 - offset if column_west else edge + offset
+                        cells.append(Cell(rng.randint(*energy), x, rng.randint(low, high)))
+                    bins[(model.bin_column(cells[0].x), row)] = cells
+    return bins, lanes
+
+
+def decoy_bins(rng, count, lanes):
+    """Decoy bin pairs of every slice, one per lane left free."""
+    bins = {}
+    for slice_number, used in enumerate(lanes):
+        first_column = model.SLICE_COLUMNS * slice_number
+        for row in DECOY_ROWS[:model.LANES - used]:
+            for column, offset in ((first_column + 2, 8), (first_column + 3, 0)):
+                bins[(column, row)] = [Cell(rng.randint(3600, 4000), 16 * column + offset + rng.randrange(8),
+                                            bin_centre_y(row) + rng.randint(-16, 16))
+                                       for _ in range(count)]
+    return bins
+
+
+def bin_count_cells(rng, count, west_groups):
+    """Every own bin of the sector filled to the same count. Bins outside
+    the edge showers and decoys hold zero-energy cells, which the credit
+    sweep counts but no lane weighs."""
+    bins, lanes = edge_bins(rng, count, west_groups)
+    bins.update(decoy_bins(rng, count, lanes))
+    for column in range(model.X_LIMIT // 16):
+        for row in range(model.ROWS):
+            if (column, row) not in bins:
+                bins[(column, row)] = [Cell(0, 16 * column + rng.randrange(16), 64 * row + rng.randrange(64))
+                                       for _ in range(count)]
+    cells = [cell for bin_cells in bins.values() for cell in bin_cells]
+    rng.shuffle(cells)
+    return cells
+
+
+def written_bins():
+    """(partition, local column, row) of every bin that some write reaches.
+    The outer halo columns of the first and last slice never take a cell,
+    so their counts stay 0."""
+    for partition in range(model.PARTITIONS):
+        first = 0 if partition > 0 else 1
+        last = model.MEMORY_COLUMNS - 1 if partition < model.PARTITIONS - 1 else model.SLICE_COLUMNS
+        for column in range(first, last + 1):
+            for row in range(model.ROWS):
+                yield partition, column, row
+
+
+def count_changes_records(result, partition, column, row, count):
+    """Whether the event's records change when one bin of one partition
+    reads only its first count slots."""
+    memory = list(result.memories[partition])
+    memory[column] = list(memory[column])
+    memory[column][row] = memory[column][row][:count]
+
+    # Only lanes whose windows took the bin can move.
+    lanes = list(result.lanes)
+    for seed in result.seeds[partition]:
+        index = partition * model.LANES + seed.lane
+        if any(abs(window.centre_column - column) <= 1 and abs(window.centre_row - row) <= 1
+               for window in lanes[index].windows):
+            lanes[index] = model.run_lane(memory, seed)
+
+    # Every merged mode gives a record with its index and position.
+    merged, _ = model.merge_modes(model.live_modes(lanes))
+    if [(mode.index, mode.x, mode.y) for mode in merged] != \
+            [(mode.index, mode.x, mode.y) for mode in result.merged]:
+        return True
+
+    # With the same merged modes the other cells keep their credit, so
+    # the removed cells come off their own modes.
+    if not 1 <= column <= model.SLICE_COLUMNS:
+        return False
+    credits = list(result.credits)
+    credit = model.PartitionCredit(list(credits[partition].energy), list(credits[partition].count),
+                                   credits[partition].uncredited_energy,
+                                   credits[partition].uncredited_count)
+    for cell in result.memories[partition][column][row][count:]:
+        index = model.nearest_mode(cell, merged)
+        if index is None:
+            credit.uncredited_energy -= cell.energy
+            credit.uncredited_count -= 1
+        else:
+            credit.energy[index] -= cell.energy
+            credit.count[index] -= 1
+    credits[partition] = credit
+
+    clusters = model.collect_clusters(merged, credits)
+    end_record = model.EndRecord(sum(credit.uncredited_energy for credit in credits),
+                                 sum(credit.uncredited_count for credit in credits),
+                                 len(clusters), result.event_number % 256, False)
+    words = [model.pack_cluster_record(cluster) for cluster in clusters]
+    return words + [model.pack_end_record(end_record)] != result.words
+
+
+def observed_counts(result):
+    """{(partition, local column, row): count} of the bins in which every
+    lower count changes the event's records."""
+    observed = {}
+    for partition, column, row in written_bins():
+        count = len(result.memories[partition][column][row])
+        if count and all(count_changes_records(result, partition, column, row, lower)
+                         for lower in range(count)):
+            observed[(partition, column, row)] = count
+    return observed
+
+
+def check_bin_counts(results):
+    """Every count bit of every written bin of both halves is seen set and
+    seen clear in a nonzero count, in events whose records change with
+    any lower count of that bin. Halves alternate from half 0."""
+    seen = {}
+    for result in results:
+        half = result.event_number % 2
+        for (partition, column, row), count in observed_counts(result).items():
+            seen.setdefault((partition, half, column, row), set()).add(count)
+
+    missing = []
+    for partition, column, row in written_bins():
+        for half in (0, 1):
+            counts = seen.get((partition, half, column, row), set())
+            for bit in range(3):
+                if not any(count >> bit & 1 for count in counts) or \
+                        not any(not count >> bit & 1 for count in counts):
+                    missing.append(f"p{partition} half {half} column {column} row {row} bit {bit} "
+                                   f"(counts {sorted(counts)})")
+    assert not missing, f"{len(missing)} count bits not covered, first {missing[:4]}"
+
+
+def bincounts_case():
+    rng = random.Random(1201)
+    case = Case("bincounts")
+
+    # Counts 3 and 4, both patterns, both halves
+    for count in (3, 4):
+        for west_groups in EDGE_PATTERNS:
+            for _ in range(2):
+                case.add_cells(bin_count_cells(rng, count, west_groups), gap=4)
+
+    check_bin_counts(case.results())
+    return case
+
+
+# ============================================================
 # Reset, power and sum-only traffic
 # ============================================================
 
@@ -817,7 +1008,7 @@ CASES = (smoke_case, workload_case, random_case, backpressure_case, fullbins_cas
          modes_case, zeroweight_case,
          lambda: medium_case("reset", 909, 8),
          lambda: medium_case("power", 1001, 8),
-         sumonly_case)
+         sumonly_case, bincounts_case)
 
 
 def main():

@@ -141,6 +141,47 @@ The top's survivors are 6 (mode_merge, line 202), 16 (apb_regs, line 140),
 18 (part_clamp, line 45) and 95 in control (lane, line 362), the same
 points as 5, 16, 18 and 94 above, and one new one: 28, bit 1 of the
 occupancy count of bin 310 of partition 0 held at 0 (``part_ctrl``, its
-memory write). Survivor 28 has not yet been traced or run by hand, and
-stays listed as a weakness of the tests. The partition's survivors are 7,
+memory write). Survivor 28 is traced in section 5. The partition's survivors are 7,
 18, 23, 90, 92 and 110, the same points as 8, 19, 24, 90, 92 and 110 above.
+
+5 Occupancy counts
+==================
+
+Survivor 28 of the top's draw of run T17 holds bit 1 of entry 24 of
+partition 0's occupancy count at 0 in the count's write. The mutants check
+names it ``occupancy_next[310]``, the bit of the flattened array that Yosys's
+SystemVerilog reader gives it, and bits 309 to 311 of that array come from
+``g_bin[24]``, half 0, row 3, column 0. Column 0 of partition 0 and column 7 of
+partition 3 are the outer halo columns of the sector. The binner makes a halo
+copy only across an edge between two slices, so no cell is ever written into
+those bins, their counts stay 0 in every event, and a bit held at 0 there
+cannot change anything at the ports or in a register. Survivor 28 stays
+listed, for that reason.
+
+The trace showed a real gap beside it. A count bit of a halo bin that does
+take cells also escaped the bench, since no run put a count with that bit
+set into a halo bin that a lane then read. The bincounts run (``make sim
+TEST=bincounts``, 8 events) fills every bin to 3 cells and then to 4 in both
+halves, with showers across every slice edge, and its generator checks in
+the model that every count bit of every written bin changes the clusters
+when cut. ``make occupancy-sweep`` builds the bench once with partition
+control's count write taken from ``tests/occupancy_sweep/fault_part_ctrl.py``,
+whose plusargs write one chosen bit of one entry of one partition as 0, and
+runs every one of the 1,536 faults. The results are given in the following
+table.
+
+=========================================  ==========  ===============================
+Bench runs                                 Survivors   Which
+=========================================  ==========  ===============================
+the 14 runs before bincounts, in order     198         96 in the outer halo columns,
+                                                       102 in written halo bins
+bincounts alone                            96          the outer halo columns alone
+=========================================  ==========  ===============================
+
+The bincounts row is from ``make occupancy-sweep`` at the commit that added
+it. The first row was run by hand with a build that faults the count write
+in the same way, through the 14 earlier runs, stopping at the first run that
+failed (``make occupancy-sweep SWEEP_TESTS="..."`` with those runs repeats
+it). bincounts is in the partition's
+sign-off bench list. The top's list is at its limit of twelve runs, so it is
+run by ``make sim`` and the sweep but not by the top's mutants check.

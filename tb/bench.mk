@@ -7,7 +7,7 @@ TB_DIR      := $(BUILD)/tb
 TB_BIN      := $(TB_DIR)/obj/clu_tb
 TB_THREADS  ?= 4
 TB_TESTS    := smoke workload random backpressure fullbins edges modes zeroweight \
-               core_reset apb_reset power rail_credits sumonly sweep_writes
+               core_reset apb_reset power rail_credits sumonly sweep_writes bincounts
 TEST        ?= $(TB_TESTS)
 PERIOD_NS   ?= 8.333
 
@@ -57,3 +57,28 @@ sim: $(TB_BIN)
 	  fi; \
 	done; \
 	exit $$failed
+
+# ============================================================
+# Occupancy fault sweep
+# ============================================================
+
+# Each count bit of every occupancy entry of every partition written as 0,
+# one at a time, against the runs of SWEEP_TESTS. Prints the survivors and
+# their count; the list of every fault is in $(SWEEP_DIR)/sweep.txt.
+SWEEP_DIR   := $(BUILD)/occupancy_sweep
+SWEEP_TESTS ?= bincounts
+SWEEP_BIN   := $(SWEEP_DIR)/obj/clu_tb
+
+$(SWEEP_BIN): tb/clu_tb.sv $(TB_RTL) tests/occupancy_sweep/fault_part_ctrl.py
+	rm -rf $(SWEEP_DIR)/rtl && mkdir -p $(SWEEP_DIR)/rtl && cp -r rtl/. $(SWEEP_DIR)/rtl/
+	$(PYTHON) tests/occupancy_sweep/fault_part_ctrl.py rtl/part/part_ctrl.sv $(SWEEP_DIR)/rtl/part/part_ctrl.sv
+	verilator $(TB_FLAGS) --Mdir $(SWEEP_DIR)/obj -o clu_tb $(TB_MODELS) \
+	  $(SWEEP_DIR)/rtl/common/*.sv $(SWEEP_DIR)/rtl/top/*.sv $(SWEEP_DIR)/rtl/part/*.sv tb/clu_tb.sv > $(SWEEP_DIR)/build.log 2>&1 \
+	  || { tail -n 40 $(SWEEP_DIR)/build.log; exit 1; }
+
+.PHONY: occupancy-sweep
+occupancy-sweep: $(SWEEP_BIN)
+	tests/occupancy_sweep/sweep.sh $(SWEEP_BIN) $(SWEEP_DIR) $(SWEEP_TESTS) > $(SWEEP_DIR)/sweep.txt
+	@grep survives $(SWEEP_DIR)/sweep.txt | awk '{ print $$1, $$2, $$3 }' | sort -k1,1 -k2n | \
+	  awk '{ key = $$1; list[key] = list[key] " " $$2 "." $$3 } END { for (k in list) print k ":" list[k] }'
+	@echo "survivors: $$(grep -c survives $(SWEEP_DIR)/sweep.txt) of $$(wc -l < $(SWEEP_DIR)/sweep.txt)"

@@ -1368,7 +1368,7 @@ module clu_tb;
     bring_up();
     case (test_name)
       "smoke", "workload", "random", "backpressure", "fullbins", "edges", "modes", "zeroweight",
-      "sweep_writes":
+      "sweep_writes", "bincounts":
         run_straight();
       "core_reset":   run_core_reset();
       "apb_reset":    run_apb_reset();
