@@ -27,6 +27,8 @@ P6     GDS, sign-off           base              +0.001      0          +0.017  
 P7     GDS, sign-off           names             +0.086      0          +0.014     0          0       1,021,360 um2 cells       part_signoff
 P8     sign-off, PASS          names             +0.086      0          +0.014     0          0       2,466,717 um2 die         part_signoff
 P9     sign-off, PASS          names             +0.086      0          +0.014     0          0       rebuilt from empty        part_signoff
+P10    sign-off, PASS          names             +0.086      0          +0.014     0          0       rebuilt from empty        part_signoff
+P11    sign-off, PASS          names             +0.086      0          +0.014     0          0       make signoff, clean       part_signoff
 =====  ======================  ================  ==========  =========  =========  =========  ======  ========================  ====================
 
 The top's runs are given in the following table.

@@ -129,3 +129,24 @@ made again with ``--record`` (``signoff run signoff/clu_part.toml -j 6
 Its figures equal run P8's to the picosecond: setup +0.086 ns (slow), hold
 +0.014 ns (fast), die 2,466,717 um2; power 81.8 mW. The partition's own
 scan shift (``make scan-sim SCAN_LEVEL=part``) passes on its final netlist.
+
+Runs P10 and P11, from empty folders
+------------------------------------
+
+The build folder was lost again with its machine. Run P11 is the
+partition of ``make signoff`` from a clean checkout of commit cf0e60b
+(``make part-final`` on 8 threads, then ``signoff run
+signoff/clu_part.toml -j 8``), and run P10 is the same flow built in a
+second clean checkout of commit e4f12df, whose partition sources are the
+same, and signed off at commit 7dee838 with the bincounts run in the
+partition's bench list (``signoff run signoff/clu_part.toml -j 4``). Both
+runs end in a pass::
+
+    P10  SIGNOFF PASS clu_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    P11  SIGNOFF PASS clu_part: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The clean checkout of run P11 has no locked copy beside it, so its lock
+check had nothing to compare. Both runs' figures equal those of run P9:
+setup +0.086 ns (slow), hold +0.014 ns (fast), die 2,466,717 um2, 81.8 mW
+on the workload, worst drop 0.281% (3.37 mV on VSS), mutants 27 of 30 and
+17 of 20 in control, and the record item passes on every figure.
