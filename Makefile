@@ -60,12 +60,7 @@ ci-top:
 # ============================================================
 
 # Each step runs even when an earlier sign-off run fails, so that one pass
-# shows every miss; the target fails if any step failed. The routed top is
-# extracted by a slack-only sign-off run of its own, repaired on those
-# parasitics (make top-eco, variant eco), and the repaired top is the one
-# signed off and checked.
-SIGNOFF_TOP_BASE := $(BUILD)/signoff/clu_top_base
-TOP_ECO_DIR       = $(abspath $(BUILD))/clu_top/results/ihp-sg13g2/clu_top/eco
+# shows every miss; the target fails if any step failed.
 .PHONY: signoff
 signoff:
 	@status=0; \
@@ -74,13 +69,11 @@ signoff:
 	step signoff run signoff/clu_part.toml -j $(NUM_CORES); \
 	step $(MAKE) part-views PART_SPEF_DIR=$(BUILD)/signoff/clu_part/parasitics; \
 	step $(MAKE) top-route; \
-	step signoff run signoff/clu_top.toml -D variant=base --only slack --out $(SIGNOFF_TOP_BASE) -j $(NUM_CORES); \
-	step $(MAKE) top-eco ECO_SPEF_DIR=$(abspath $(SIGNOFF_TOP_BASE))/parasitics; \
 	step signoff run signoff/clu_top.toml -j $(NUM_CORES); \
 	step $(MAKE) scan-sim SCAN_LEVEL=part; \
-	step $(MAKE) scan-sim SCAN_LEVEL=top TOP_NETLIST_DIR=$(TOP_ECO_DIR); \
-	step $(MAKE) clamp-check TOP_NETLIST_DIR=$(TOP_ECO_DIR); \
-	step $(MAKE) fourstate FOURSTATE_NETLIST=$(TOP_ECO_DIR)/6_final.v; \
+	step $(MAKE) scan-sim SCAN_LEVEL=top; \
+	step $(MAKE) clamp-check; \
+	step $(MAKE) fourstate FOURSTATE_NETLIST=$(abspath $(BUILD))/clu_top/results/ihp-sg13g2/clu_top/base/6_final.v; \
 	step $(MAKE) flat-timing; \
 	step $(MAKE) ring-select-proof; \
 	exit $$status

@@ -544,37 +544,33 @@ its estimate. Logic cells are counted without buffers, hold cells, clock tree
 dummy loads, ties, diodes and fill.
 
 The placed standard cells of the whole design are given in the following table.
-A whole-design figure is four times the partition's final database of run P7
-plus the top's database of the column. The top's T7 column is the final
-database of run T7 in the variant unrepaired, on which the whole sign-off run
-was made. The T12 column is run T12's database at global routing, which has no
-fill or detailed-routing diodes yet.
+A whole-design figure is four times the partition's final database of run
+P10 plus the top's final database of run T19 (variant base), counted by
+``scripts/cell_classes.py``.
 
-=============================  ============  =========  =========  =========  =========
-Cell class                     Partition P7  Top T7     Whole T7   Top T12    Whole T12
-=============================  ============  =========  =========  =========  =========
-logic cells                    57,309        32,788     262,024    32,788     262,024
-of which registers             5,583         9,396      31,728     9,396      31,728
-buffers                        6,037         9,034      33,182     9,736      33,884
-hold cells                     105           2,824      3,244      2,079      2,499
-clock tree dummy loads         393           445        2,017      451        2,023
-tie cells                      6,491         7,911      33,875     7,911      33,875
-antenna diodes                 219           2,851      3,727      2,216      3,092
-fill                           89,307        115,952    473,180    0          357,228
-tap cells                      0             0          0          0          0
-all placed standard cells      159,861       171,805    811,249    55,181     694,625
-all but fill                   70,554        55,853     338,069    55,181     337,397
-=============================  ============  =========  =========  =========  =========
+=============================  ============  =========  ==========
+Cell class                     Partition     Top T19    Whole
+                               P10
+=============================  ============  =========  ==========
+logic cells                    57,309        37,276     266,512
+of which registers             5,583         10,105     32,437
+of which clock gates           0             62         62
+buffers                        6,037         14,709     38,857
+of which clock tree            1,096         2,152      6,536
+hold cells                     105           1,489      1,909
+clock tree dummy loads         393           655        2,227
+tie cells                      6,491         8,556      34,520
+antenna diodes                 219           1,552      2,428
+fill                           89,307        143,606    500,834
+all placed standard cells      159,861       207,843    847,287
+all but fill                   70,554        64,237     346,453
+=============================  ============  =========  ==========
 
-The design thus holds 262,024 logic cells against the estimate of about
-81,000, or 3.2 times. The partition's 57,309 lie 0.5% over its planned size
-and the top's 32,788 are 2.5 times its estimate. The partition's buffers are
-1,100 on the clock (four of them for the macros), 3,527 from repair, 231 at
-the ports and 1,179 for the scan chains and scan enable. The top's are 2,306
-on the clock, 6,095 from repair, 584 at the ports and 48 for the clamp enables
-in run T7, and 2,191, 6,896, 584 and 48 in run T12, with 17 more for the scan
-and test ports. The top's logic cells include its 62 clock gates and 360
-clamps. The kit's library has no tap or end cells, so none are placed.
+The design thus holds 266,512 logic cells against the estimate of about
+81,000, or 3.3 times. The partition's 57,309 lie 0.5% over its planned size
+of 57,000. The top's 37,276 are 2.9 times its estimate of 13,000 and 1.4
+times its planned 26,000. They include its 62 clock gates and 360 clamps.
+The kit's library has no tap or end cells, so none are placed.
 
 9 Clock tree and test
 =====================

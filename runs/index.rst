@@ -53,6 +53,8 @@ T14    global route            signed-off P7     -0.993 (g)    -3.855     -0.307
 T15    detailed route, stop    signed-off P7     -0.101 (g)    -0.101     +0.046     0           1,089   597.24 um spine           top_closure
 T16    GDS                     signed-off P7     -0.012 (g)    -0.019     +0.045     0           0       histogram in two stages   top_closure
 T17    GDS, sign-off           signed-off P9     -0.309 (s)    -5.38      -0.189     0           0       rebuilt from empty        top_closure
+T18    detailed route, stop    signed-off P10    +0.003 (g)    0          +0.029     0           0       6 threads, stopped        top_closure
+T19    GDS, sign-off           signed-off P11    +0.006 (s)    0          -0.028     0           0       make signoff, clean       top_closure
 =====  ======================  ================  ============  =========  =========  ==========  ======  ========================  ==================
 
 Run T4 was stopped during the router's overflow-removal passes (21 of 30)

@@ -164,3 +164,61 @@ hold buffers and 10 resized cells, left setup in the histogram's ring path
 at about the same figure, and sent 1,069 nets back to the router, whose
 passes reached no violations. The variant has not been through the final
 report, the GDS or a sign-off run, so its figures are not results.
+
+Ring select and run T19
+-----------------------
+
+The worst path of run T17 ran from seed_select's scan register through the
+combined ``ring_load`` into the select of the histogram's 1,200 ring flops.
+The ring now selects on ``ring_rotate`` itself (run record rtl_freeze,
+commit cf0e60b, with ``make ring-select-proof``). Run T19 is ``make
+signoff`` from a clean checkout of that commit on 8 threads, after the
+partition's run P11. Run T18 was the same flow on 6 threads in the working
+checkout; it was stopped in its antenna rounds once run T19 had passed it.
+The routed estimate at the end of global routing is given in the following
+table against run T16.
+
+========================================  ==============  ==============  ==============
+Figure                                    T16             T18             T19
+========================================  ==============  ==============  ==============
+repair round 1, routed afresh (ns)        -0.145          +0.003          -0.109
+repair round 2, routed afresh (ns)        -0.010          -               -0.004
+setup at the end of the stage (ns)        -0.012          +0.003          +0.006
+hold at the end of the stage (ns)         +0.045          +0.029          +0.044
+port registers at slow (ns)               -               4.540 to 4.749  4.342 to 4.447
+========================================  ==============  ==============  ==============
+
+Run T19's detailed routing passes left 33,817, 11,946, 10,172, 403, 29 and
+then 4 to 1 violations, and none after its twelfth pass. The antenna rounds
+after it ended with no violation.
+
+Sign-off's extraction of run T19 (``signoff run signoff/clu_top.toml
+-D variant=base --only slack``) read setup +0.006 ns and a hold miss on
+scan data pins in every mode::
+
+    fail hold/func/slow_1p08V_125C: -0.027501 ns (at least 0),
+      u_coarse_hist/g_coarse[21].entry_peak[4]$_DFF_P_/Q to
+      u_coarse_hist/read_sum[0]$_SDFF_PP0_/SCD; 6 of 20752 endpoints miss
+    fail hold/func/fast_1p32V_m40C: -0.017214 ns (at least 0), same path,
+      1 of 20752 endpoints miss
+
+The launching register hangs on the clock gate of coarse entry 21, whose
+branch passes 14 delay buffers before the gate, and the capturing scan flop
+sits on the ungated tree, so the path's hold rests on the balance of two
+tree branches that sign-off's extraction sets about 0.06 ns apart from the
+flow's estimate.
+
+Repair of run T19 (variant eco)
+-------------------------------
+
+``make top-eco`` repaired run T19's routed top on sign-off's parasitics. It
+read setup -0.028 ns and hold -0.028 ns before the repair, changed 64 nets
+and ended with setup +0.243 ns and hold +0.025 ns on the flow's
+extraction. Its whole sign-off run met setup (+0.009 ns) and hold (+0.021
+ns) in every mode, but failed routing on 16,208 Metal2, 2,657 Metal3 and
+930 Metal4 minimum-area shapes and 3 narrow Metal3 shapes, and drc on the
+same 6 narrow Metal3 shapes (M3.a). The stage's detailed routing pass takes
+in the whole routed top and writes every net back without the router's
+minimum-area patches: run T19's base DEF holds 98,091 patch rectangles and
+the repaired one 6. The repaired variant is therefore not signed off, and
+``make signoff`` signs off the base variant.

@@ -151,7 +151,10 @@ top-ir-maps:
 
 # eco_stage.tcl repairs a copy of the finished top (variant base) on the
 # sign-off command's parasitics and writes variant eco, which the flow's
-# final report and GDS steps then finish.
+# final report and GDS steps then finish. It is not part of make signoff.
+# Its detailed routing pass takes in the whole routed top and writes every
+# net back without the router's minimum-area patches, so the repaired top of
+# run T19 failed sign-off's routing check on 19,795 minimum-area shapes.
 TOP_ECO_RESULTS = $(TOP_BUILD)/results/ihp-sg13g2/clu_top/eco
 ECO_SPEF_DIR   ?= $(abspath $(BUILD))/signoff/clu_top/parasitics
 .PHONY: top-eco
