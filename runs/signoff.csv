@@ -15,20 +15,20 @@ clu_part,setup_slack_ns,0.086295
 clu_part,synth_cells,118601
 clu_part,timed_endpoints,28769
 clu_part,wire_length_um,2.91639e+06
-clu_top,bench_event_cycles,581
-clu_top,bench_event_cycles_longest,645
-clu_top,bench_full_load_end_ns,30552
-clu_top,bench_full_load_start_ns,28420
-clu_top,cell_area_um2,1.10502e+06
-clu_top,core_area_um2,2.35393e+06
-clu_top,die_area_um2,1.2678e+07
+clu_top,bench_event_cycles,570
+clu_top,bench_event_cycles_longest,625
+clu_top,bench_full_load_end_ns,30052
+clu_top,bench_full_load_start_ns,27920
+clu_top,cell_area_um2,1.27183e+06
+clu_top,core_area_um2,2.81759e+06
+clu_top,die_area_um2,1.31417e+07
 clu_top,excepted_endpoints,456
 clu_top,exceptions,17
-clu_top,hold_slack_ns,-0.156084
+clu_top,hold_slack_ns,-0.027507
 clu_top,max_delays_ns,8.333
 clu_top,period_ns,8.333
-clu_top,power_mw,407.962
-clu_top,setup_slack_ns,-5.63344
-clu_top,synth_cells,35877
-clu_top,timed_endpoints,63639
-clu_top,wire_length_um,7.22605e+06
+clu_top,power_mw,431.718
+clu_top,setup_slack_ns,0.006382
+clu_top,synth_cells,40793
+clu_top,timed_endpoints,68085
+clu_top,wire_length_um,7.38731e+06

@@ -103,3 +103,10 @@ part-routed-snapshot:
 part-snapshot: part-place
 	PART_ODB=$(PART_PLACED) PART_DEF=$(PART_RESULTS)/3_place.def PART_IMAGE=$(PART_WORK)/clu_part_placed.png \
 		QT_QPA_PLATFORM=offscreen $(PART_OPENROAD) -exit flow/clu_part/snapshot.tcl
+
+# Drop maps of VDD and VSS from the partition's sign-off run, written to doc/img
+PART_IR_DIR ?= $(abspath $(BUILD))/signoff/clu_part/ir
+.PHONY: part-ir-maps
+part-ir-maps:
+	$(PYTHON) flow/clu_part/ir_map.py $(PART_IR_DIR)/VDD.voltage.csv doc/img/clu_part_ir_vdd.png
+	$(PYTHON) flow/clu_part/ir_map.py $(PART_IR_DIR)/VSS.voltage.csv doc/img/clu_part_ir_vss.png --ground
