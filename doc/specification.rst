@@ -416,10 +416,10 @@ given in the following table.
 ===================================  ====================================  ==============
 Figure                               Value                                 Run
 ===================================  ====================================  ==============
-partition power, full-load window    80.5 mW                               P7, sign-off
-partition drop                       0.282% (3.4 mV)                       P7, sign-off
-whole design power, typical          408.0 mW, 322.2 mW in the partitions  T7, sign-off
-top drop on VDD, VDDP, VSS           0.598%, 0.112%, 0.339%                T7, sign-off
+partition power, full-load window    81.8 mW                               P10, sign-off
+partition drop, VDD and VSS          0.264% (3.17 mV), 0.281% (3.37 mV)    P10, sign-off
+whole design power, typical          431.7 mW                              T19, sign-off
+top drop on VDD, VDDP, VSS           0.721%, 0.114%, 0.384%                T19, sign-off
 ===================================  ====================================  ==============
 
 8 Floorplan
@@ -488,8 +488,8 @@ the centre line.
 
 The routing of the top stops at TopMetal1, with Metal1 to Metal5 blocked over
 each partition but for a 2 um strip along its pin edge. TopMetal2 carries
-only supplies. The top's cells take 1.105 mm2, 46.9% of the spine's 2.354 mm2
-(run T7).
+only supplies. The top's cells take 1.272 mm2, 45.1% of the spine's 2.818 mm2
+(run T19).
 
 8.3 Partition
 -------------
@@ -598,27 +598,23 @@ the following table, at the slow corner.
 ==============================================  ===============================  ================
 Figure                                          Value                            Run
 ==============================================  ===============================  ================
-partition registers                             5,583                            P7
-partition tree buffers, macro clock buffers     1,096, 4                         P7
-partition tree dummy loads                      393                              P7
+partition registers                             5,583                            P10
+partition tree buffers, macro clock buffers     1,096, 4                         P10
+partition tree dummy loads                      393                              P10
 buffers in a partition register's path          13 to 14                         P6
-partition insertion delay                       1.871 ns                         P7, sign-off
-partition skew                                  0.199 ns                         P7, sign-off
+partition insertion delay                       1.871 ns                         P10, sign-off
+partition skew                                  0.199 ns                         P10, sign-off
 macro clock lead over the registers             0.480 to 0.504 ns                P6
 partition view, clock pin to registers          1.167 to 1.745 ns, taken 1.456   T3 (P6 views)
-top tree buffers, dummy loads, clock gates      2,306, 445, 62                   T7
-top hold buffers after the tree                 1,854                            T7
-top insertion delay, mean at its registers      4.973 ns                         T7, sign-off
-top skew                                        0.964 ns                         T7, sign-off
-port register skew, at most 0.5 ns              0.604 ns, open                   T7, sign-off
-port registers' arrival                         4.548 to 4.826 ns, 4.724 mean    T12
-top tree buffers, dummy loads                   2,191, 451                       T12
+top tree buffers, dummy loads, clock gates      2,152, 655, 62                   T19
+top hold cells                                  1,489                            T19
+top insertion delay, mean at its registers      4.096 ns                         T19, sign-off
+top skew                                        0.393 ns                         T19, sign-off
+port register skew, at most 0.5 ns              0.101 ns on 585 port registers   T19, sign-off
 ==============================================  ===============================  ================
 
-The buffer counts are taken from the final databases of runs P7 and T7
-(variant unrepaired) and from run T12's database at global routing. The port
-register skew of run T7 is open on 4 of its 583 port registers, and run T12
-has not been signed off.
+The buffer counts are taken from the final databases of runs P10 and T19 by
+``scripts/cell_classes.py``.
 
 9.2 Test
 --------
