@@ -18,12 +18,15 @@ time and test the block. Ports, link formats, registers and sequences are
 those of the Piemontite-CLU interface, and the power scheme is that of the
 Piemontite-CLU specification, section 7.
 
-Every view is built by ``make handoff`` from the final database of each
-level (section 7). The partition's figures come from run P7, the layout
-that went through its whole sign-off run. The top's figures come from run
-T7 (variant unrepaired), the routed top as it stood before the repair of its
-routed wiring, which is not the final top. Each figure of run T7 says so,
-and all of them will be refreshed from the final top.
+The partition's figures come from run P10, whose layout is that of runs P9
+and P11 and whose whole sign-off run ends ``SIGNOFF PASS``. The top's
+figures come from run T19, the routed top (variant ``base``) that
+``make signoff`` builds from a clean checkout of commit cf0e60b. Its whole
+sign-off run ends ``SIGNOFF OPEN`` on hold slack alone (section 8). The
+views are built by ``make handoff`` from the final database of each level
+(section 7). The top's Liberty views and SPEF come from the flow's
+extraction, scaled to each corner, because the top's sign-off SPEF does not
+name every net as the database does (section 7).
 
 2 Outline and pins
 ==================
@@ -31,64 +34,65 @@ and all of them will be refreshed from the final top.
 2.1 Top outline
 ---------------
 
-The top is a rectangle of 4,717.68 by 2,687.34 um (12.68 mm2), with its
+The top is a rectangle of 4,717.68 by 2,785.62 um (13.14 mm2), with its
 origin at the lower left corner. The spine runs the full width between
-y = 1,092.42 and 1,591.38 um. The partitions take the corners, each with its
-pin edge on the spine. Their placement in run T7 (variant unrepaired) is
+y = 1,092.42 and 1,689.66 um (158 rows, 597.24 um). The partitions take the
+corners, each with its pin edge on the spine. Their placement in run T19 is
 given in the following table.
 
 ==========  ===========  ==============================  ===================  ==================================
 Instance    Orientation  Lower left, upper right (um)    Pin edge             Pins along the edge (x, um)
 ==========  ===========  ==============================  ===================  ==================================
-u_part0     R0           29.76, 1,591.38 to 2,343.84,    south, y = 1,591.38  1,068.48 to 1,305.60
-                         2,657.34
-u_part1     R0           2,373.60, 1,591.38 to           south, y = 1,591.38  3,412.32 to 3,649.44
-                         4,687.68, 2,657.34
+u_part0     R0           29.76, 1,689.66 to 2,343.84,    south, y = 1,689.66  1,068.48 to 1,305.60
+                         2,755.62
+u_part1     R0           2,373.60, 1,689.66 to           south, y = 1,689.66  3,412.32 to 3,649.44
+                         4,687.68, 2,755.62
 u_part2     MX           29.76, 26.46 to 2,343.84,       north, y = 1,092.42  1,068.48 to 1,305.60
                          1,092.42
 u_part3     MX           2,373.60, 26.46 to 4,687.68,    north, y = 1,092.42  3,412.32 to 3,649.44
                          1,092.42
 ==========  ===========  ==============================  ===================  ==================================
 
-The abstract ``clu_top.lef`` is class BLOCK with 644 signal pins and the
-three supply pins of section 3. Its obstructions cover the whole outline on
-every routing layer, so no wire of the parent may cross the block.
+The abstract ``clu_top.lef`` of run T19 is class BLOCK with 644 signal pins
+and the three supply pins of section 3. Its obstructions cover the whole
+outline on every layer from Metal1 to TopMetal2, so no wire of the parent
+may cross the block.
 
 2.2 Top pin map
 ---------------
 
-The signal pins lie on three edges: the link inputs, the tower-sum input and
-the test controls on the west edge on Metal3, the link outputs on the east
-edge on Metal3, and the APB and board pins on the south edge on Metal2, near
-the centre line (x = 2,358.84 um). Pin positions are the centres of the pin
-shapes along their edge, as written by ``make handoff`` into the pin map of
-run T7 (variant unrepaired). They are given in the following table.
+The signal pins lie on three edges. The link inputs, the tower-sum input and
+the test controls are on the west edge on Metal3, the link outputs on the
+east edge on Metal3, and the APB and board pins on the south edge on Metal2,
+within 200 um of the centre line (x = 2,358.84 um). Pin positions are the
+centres of the pin shapes along their edge, as written by ``make handoff``
+into the pin map of run T19. They are given in the following table.
 
 =============  =====  =====  ======  ============================
 Port group     Pins   Edge   Layer   Position along the edge (um)
 =============  =====  =====  ======  ============================
-clk            1      west   Metal3  y = 1,566.18
-rst_n          1      west   Metal3  y = 1,174.74
-scan_en        1      west   Metal3  y = 1,579.62
-test_mode      1      west   Metal3  y = 1,575.42
-scan_in        20     west   Metal3  y = 1,097.46 to 1,586.34
-cell_valid     1      west   Metal3  y = 1,323.42
-cell_data      64     west   Metal3  y = 1,135.26 to 1,543.50
-cell_ready     1      west   Metal3  y = 1,327.62
-tsum_in        192    west   Metal3  y = 1,098.30 to 1,353.66
-tsum_out       192    east   Metal3  y = 1,099.14 to 1,353.66
-cluster_valid  1      east   Metal3  y = 1,375.50
-cluster_data   64     east   Metal3  y = 1,149.54 to 1,518.30
-cluster_ready  1      east   Metal3  y = 1,372.14
-scan_out       20     east   Metal3  y = 1,097.46 to 1,586.34
-pclk           1      south  Metal2  x = 2,543.52
+clk            1      west   Metal3  y = 1,661.10
+rst_n          1      west   Metal3  y = 1,226.82
+scan_en        1      west   Metal3  y = 1,677.90
+test_mode      1      west   Metal3  y = 1,673.70
+scan_in        20     west   Metal3  y = 1,097.46 to 1,684.62
+cell_valid     1      west   Metal3  y = 1,345.26
+cell_data      64     west   Metal3  y = 1,148.70 to 1,638.42
+cell_ready     1      west   Metal3  y = 1,344.42
+tsum_in        192    west   Metal3  y = 1,098.30 to 1,348.62
+tsum_out       192    east   Metal3  y = 1,099.14 to 1,354.50
+cluster_valid  1      east   Metal3  y = 1,407.42
+cluster_data   64     east   Metal3  y = 1,146.18 to 1,612.38
+cluster_ready  1      east   Metal3  y = 1,403.22
+scan_out       20     east   Metal3  y = 1,097.46 to 1,684.62
+pclk           1      south  Metal2  x = 2,546.40
 presetn        1      south  Metal2  x = 2,515.68
 psel           1      south  Metal2  x = 2,514.72
-penable        1      south  Metal2  x = 2,556.96
+penable        1      south  Metal2  x = 2,557.92
 pwrite         1      south  Metal2  x = 2,511.84
 paddr          12     south  Metal2  x = 2,159.52 to 2,556.00
 pwdata         32     south  Metal2  x = 2,161.44 to 2,512.80
-prdata         32     south  Metal2  x = 2,509.92 to 2,557.92
+prdata         32     south  Metal2  x = 2,509.92 to 2,556.96
 pready         1      south  Metal2  x = 2,516.64
 pslverr        1      south  Metal2  x = 2,513.76
 vddp_good      1      south  Metal2  x = 2,510.88
@@ -99,7 +103,7 @@ vddp_good      1      south  Metal2  x = 2,510.88
 
 The partition is 2,314.08 by 1,065.96 um (2.467 mm2). All 248 signal pins
 lie on its south edge on Metal2, between x = 1,038.72 and 1,275.84 um, in
-the order of the following table (run P7).
+the order of the following table (run P10).
 
 =============================================  =====  ============================
 Port groups                                    Pins   Position along the edge (um)
@@ -131,14 +135,16 @@ top, the partition's VDD pin is joined to VDDP and its VSS pin to VSS.
 
 Each supply enters the top at six TopMetal2 taps, three on the north edge
 bus and three on the south one, at x = 786, 2,358 and 3,932 um. The taps are
-the supply pins of the abstract and are given in the following table.
+the supply pins of the abstract, and the top's sign-off run feeds its static
+drop analysis at the same points. They are given in the following table
+(run T19).
 
 ======  ============================  ============================  ============
 Supply  Tap centre, south (y, um)     Tap centre, north (y, um)     Tap size (um)
 ======  ============================  ============================  ============
-VDD     11.00                         2,676.34                      30 x 20
-VSS     46.00                         2,641.34                      30 x 40
-VDDP    91.00                         2,596.34                      30 x 40
+VDD     11.00                         2,774.62                      30 x 20
+VSS     46.00                         2,739.62                      30 x 40
+VDDP    91.00                         2,694.62                      30 x 40
 ======  ============================  ============================  ============
 
 The die has no power switch. The board switches VDDP and tells the top that
@@ -148,44 +154,46 @@ the rail is good through ``vddp_good`` (section 5).
 ------------
 
 The currents in the following table are the power of the workload's
-full-load window at the typical corner, from the top's whole sign-off run on
-run T7 (variant unrepaired), divided by 1.20 V. The four partitions' 322.2 mW,
-four times the figure of their own run, is drawn from VDDP. The mean per tap assumes that the six
-taps of a supply share its current evenly, which no analysis has checked.
-The sizing load is 1.25 times full load, the load at which the
+full-load window (27,920 to 30,052 ns) at the typical corner, from the top's
+whole sign-off run on run T19, divided by 1.20 V. That run counts each
+partition at the 81.84 mW (68.2 mA) of the partition's own sign-off run
+(run P10), so the 327.4 mW drawn from VDDP is four times that figure, and
+the top's own 104.4 mW is drawn from VDD. The mean per tap assumes that the
+six taps of a supply share its current evenly, which no analysis has
+checked. The sizing load is 1.25 times full load, the load at which the
 specification's drop limit of 2% applies.
 
 ======  ==============  ============  ==============  ====================
 Supply  Power (mW)      Current (mA)  Mean per tap    At the sizing load
                                       (mA)            (mA)
 ======  ==============  ============  ==============  ====================
-VDD     85.8            71.5          11.9            89.4
-VDDP    322.2           268.5         44.8            335.6
-VSS     408.0           340.0         56.7            425.0
+VDD     104.4           87.0          14.5            108.7
+VDDP    327.4           272.8         45.5            341.0
+VSS     431.7           359.8         60.0            449.7
 ======  ==============  ============  ==============  ====================
-
-The partition's own whole sign-off run (run P7) gave 80.5 mW per partition
-(67.1 mA) over the same window. The static solve of the placed top's grid
-at the sizing load, with each partition drawing 75 mW (run T2, run record
-"clu_top: static drop of the top's grid"), put the top's own draw from VDD
-at about 65 mA.
 
 3.3 Static drop
 ---------------
 
 The drops in the following table were taken over the full-load window by the
-sign-off runs named. The limits are the specification's shares of its 1.6%
-at full load.
+sign-off runs named, with ideal supplies at the taps of section 3.1 for the
+top and at the partition's own straps for the partition. The limits are the
+specification's shares of its 1.6% at full load.
 
 ====================  =====================  ========  ==========================
 Supply and level      Worst drop             Limit     Run
 ====================  =====================  ========  ==========================
-VDD, top              0.598% (7.18 mV)       1.0%      T7 (variant unrepaired)
-VDDP, top             0.112%                 1.0%      T7 (variant unrepaired)
-VSS, top              0.339%                 1.0%      T7 (variant unrepaired)
-VDD and VSS, inside   0.282% (3.4 mV)        0.6%      P7
-the partition
+VDD, top              0.721% (8.65 mV)       1.0%      T19
+VDDP, top             0.114% (1.36 mV)       1.0%      T19
+VSS, top              0.384% (4.6 mV)        1.0%      T19
+VDD, inside the       0.264% (3.17 mV)       0.6%      P10
+partition
+VSS, inside the       0.281% (3.37 mV)       0.6%      P10
+partition
 ====================  =====================  ========  ==========================
+
+The worst VDD and VSS drops of the top lie at clock buffers in the spine, and
+the worst VDDP drop lies at ``u_part3``.
 
 4 Timing views and modes
 ========================
@@ -216,21 +224,37 @@ delay from the view. The partition's view has no shift or sum-only mode, and
 the top's view times paths into the partitions by their own views, so paths
 inside a partition are not in it.
 
-The clock insertion delays written into the views (rising edge, earliest and
-latest register) are given in the following table. The top's figures come
-from run T7 (variant unrepaired).
+The clock insertion delays written into the partition's views (rising edge,
+earliest and latest register) are given in the following table, from run
+P10.
 
 =========  =====  ==================  ==================  ==================
 Level      Clock  slow (ns)           typ (ns)            fast (ns)
 =========  =====  ==================  ==================  ==================
 clu_part   clk    1.159 to 1.726      0.752 to 1.127      0.532 to 0.802
-clu_top    clk    2.748 to 5.233      1.843 to 3.495      1.302 to 2.527
-clu_top    pclk   0.527 to 0.537      0.384 to 0.393      0.291 to 0.299
 =========  =====  ==================  ==================  ==================
 
-The partition's views from the flow's extraction give the same mean
-clock-to-output as the views that were written from run P7's sign-off
-parasitics (2.257, 1.448 and 0.998 ns at slow, typical and fast).
+The partition's views were written from run P10's sign-off parasitics. Their
+mean clock-to-output is 2.257, 1.448 and 0.998 ns at slow, typical and fast.
+The top's views of run T19 do not hold register insertion delays, since the
+top's clock ports drive its own trees. The clock figures of the top's
+sign-off run are given in the following table, as the mean
+clock arrival at the top's registers and the port skew in the functional
+modes, both as the sign-off run times them with the driving cell of the
+functional SDC on each clock port.
+
+=====  ============  ==========  ==========  ==========  ========  ======
+Clock  Figure        slow (ns)   typ (ns)    fast (ns)   Limit     Run
+=====  ============  ==========  ==========  ==========  ========  ======
+clk    mean arrival  4.096       2.606       1.790                 T19
+clk    port skew     0.101       0.043       0.052       0.5 ns    T19
+pclk   mean arrival  1.183       0.753       0.511                 T19
+pclk   port skew     0.007       0.006       0.005       1.0 ns    T19
+=====  ============  ==========  ==========  ==========  ========  ======
+
+The top's tree reaches 10,109 clock pins, and its worst clock slew is 110 ps
+at typical against a limit of 150 ps (run T19). In shift, the port skew of
+``clk`` is 0.139 ns at slow against 1.2 ns.
 
 4.2 Modes
 ---------
@@ -265,24 +289,26 @@ drivers, loads and the pclk to clk handshake bounds), ``clu_top_ports.sdc``
 
 The view runs report the worst functional slack of each level on the
 parasitics that they read, without the input drivers and with the clocks'
-source latency at 0. For the hand-off run on runs P7 and T7 (variant
-unrepaired) with the flow's extraction, these are given in the following
-table. The sign-off figures of the same layouts are given beside them.
+source latency at 0. The figures of the partition's view runs of run P10,
+on its sign-off parasitics, are given in the following table beside the
+sign-off figures of the same layout, worst of all modes. The top's view runs
+read the flow's extraction of run T19, scaled by 1.12, 1.00 and 0.88 at
+slow, typical and fast.
 
-=========  ======  ==============  ==============  ==========================================
-Level      Corner  Setup (ns)      Hold (ns)       Sign-off, worst of all modes
-=========  ======  ==============  ==============  ==========================================
-clu_part   slow    +0.19           +0.05           setup +0.086 ns, hold +0.014 ns (P7)
-clu_part   typ     +1.75           +0.03
-clu_part   fast    +2.62           +0.01
-clu_top    slow    -5.63           -0.26           setup -5.633 ns, hold -0.156 ns (T7,
-                                                   variant unrepaired)
-clu_top    typ     +0.33           -0.17
-clu_top    fast    +2.55           -0.14
-=========  ======  ==============  ==============  ==========================================
+=========  ======  ===========  ===========  ===============  ===============  ======
+Level      Corner  View setup   View hold    Sign-off setup   Sign-off hold    Run
+                   (ns)         (ns)         (ns)             (ns)
+=========  ======  ===========  ===========  ===============  ===============  ======
+clu_part   slow    +0.19        +0.05        +0.086           +0.048           P10
+clu_part   typ     +1.75        +0.03        +1.700           +0.028           P10
+clu_part   fast    +2.62        +0.01        +2.594           +0.014           P10
+clu_top    slow    +0.01        +0.04        +0.006           -0.028           T19
+clu_top    typ     +1.92        +0.00        +1.934           -0.001           T19
+clu_top    fast    +2.94        -0.03        +2.956           -0.017           T19
+=========  ======  ===========  ===========  ===============  ===============  ======
 
-The top's views carry its open slack (section 8) until the final top
-replaces run T7.
+The top's hold misses are the open item of section 8, and the same paths
+miss in every mode.
 
 5 Power intent and sequences
 ============================
@@ -356,11 +382,10 @@ Twenty mux-D scan chains run from ``scan_in[i]`` to ``scan_out[i]`` while
 ``test_mode`` and ``scan_en`` are 1, at a 40 ns shift clock on ``clk`` and
 ``pclk``. In test mode the partition clock gates pass the clock, the clamps
 pass the partition outputs and each partition's reset is taken from the
-``rst_n`` pin. The chains
-were counted from the databases by ``make handoff``, which follows each chain
-from its scan input through buffers, delay cells and clamps to its scan
-output. Every chain keeps its polarity. The chains are given in the
-following table, from run P7 and run T7 (variant unrepaired).
+``rst_n`` pin. The chains were counted from the databases of runs P10 and
+T19 by ``make handoff``, which follows each chain from its scan input
+through buffers, delay cells and clamps to its scan output. Every chain
+keeps its polarity. The chains are given in the following table.
 
 ======  ==============================  ===============  ======  ==================
 Chains  Elements                        Flops per chain  Clock   Partition chain
@@ -372,17 +397,17 @@ Chains  Elements                        Flops per chain  Clock   Partition chain
 11
 12 to   u_part3                         as above         clk     0 to 3
 15
-16      the top's clk registers         3,113            clk
-17      the top's clk registers         3,112            clk
-18      the top's clk registers         3,112            clk
+16      the top's clk registers         3,349            clk
+17      the top's clk registers         3,349            clk
+18      the top's clk registers         3,348            clk
 19      the top's pclk registers        49               pclk
 ======  ==============================  ===============  ======  ==================
 
-The chains hold 31,718 scan flops: 5,583 in each partition and 9,386 in the
-top, every scan flop of both databases. The longest chain is 3,113 flops, so
-one full load takes 3,113 shift cycles (124.5 us at 40 ns). The top's ten
-synchronizer stages are not scan flops. The macros' BIST inputs are tied
-off.
+The chains hold 32,427 scan flops, 5,583 in each partition and 10,095 in the
+top, which are every scan flop of both databases. The longest chain is 3,349
+flops, so one full load takes 3,349 shift cycles (134.0 us at 40 ns). The
+top's ten synchronizer stages are not scan flops. The macros' BIST inputs
+are tied off.
 
 7 Views
 =======
@@ -435,10 +460,21 @@ level, the Liberty voltages with their corners, the mean clock-to-output
 from fast to slow (which catches a view written with several corners
 loaded), the SPEF's design and nets, every mode's SDC and its sourced files,
 the UPF against its source, and the scan chains against the scan inputs.
-On run P7's partition and run T7's top (variant unrepaired), at commit
-0c7f585, from an empty folder and without sign-off parasitics, the target
-passed all 60 checks in 2 min 34 s with three OpenROAD runs at a time of one
-thread each. The figures of sections 2, 4 and 6 come from that run.
+
+On run P10's partition and run T19's top, from an empty folder and with the
+sign-off parasitics of both runs, the target failed after 2 min 10 s. Each
+of the top's view runs stopped on error FLW-0984, because 1,497 loaded nets
+of the top's database found no parasitics in the sign-off SPEF. The names
+not found are those of the clock buffers that the tree builder names after
+gated clocks (such as ``clkbuf_0_u_coarse_hist/g_coarse[0].entry_clk``),
+which hold a slash that the database escapes and the sign-off SPEF does not.
+The top's views therefore take the flow's extraction (``HANDOFF_TOP_PARASITICS``
+is ``none`` in ``flow/handoff.mk``). With that setting ``make handoff`` on
+the same databases builds every view of both levels and ends ``HANDOFF PASS``
+for each, with 644 signal pins in the top's abstract, Liberty and pin map,
+312 clock-to-output arcs in each top view, and a mean clock-to-output of
+2.088, 3.063 and 4.810 ns at fast, typical and slow. The figures of sections
+2 and 6 come from this run.
 
 8 Open items
 ============
@@ -451,50 +487,55 @@ were built (section 7).
 ======================  ==========================================================  ======================
 Item                    State                                                       Run
 ======================  ==========================================================  ======================
-partition size          57,309 logic cells against at most 51,000 (1.7 times the    P7 sign-off
-                        planned 34,000), so the partition's whole run is open
-longest event           645 cycles against the specification's 640 for any cell     T7 sign-off bench
-                        order (mean 581)
-top setup and hold      setup -5.633 ns at slow on 1,694 endpoints (histogram       T7 (variant
-                        reads behind nets that the antenna diodes load), hold       unrepaired) sign-off
-                        -0.156 ns from ``cell_data`` into ``u_cell_rx``, output
-                        setup -0.454 ns from ``clamp_release`` to ``scan_out[11]``
-top flow after T7       repair rounds after global routing reach -0.979 ns as a     T8 to T14
-                        routed estimate (run T12), run T10's detailed routing
-                        stopped at 3,857 violations, and no later top has been
-                        routed in detail or signed off
-top clocks              port skew 0.604 ns against 0.5 ns on 4 of 583 port          T7 (variant
-                        registers                                                   unrepaired) sign-off
-top electrical          1,259 pins over slew at slow (worst 7.96 ns), 520 over      T7 (variant
-                        capacitance (worst 921.6 fF), 12 scan ports that meet       unrepaired) sign-off
-                        logic with no buffer
-flat timing             setup -5.738 ns at slow, -0.152 ns on a path into a         own check, T7 final
-                        partition, hold -0.113 ns at fast and -0.020 ns at slow     netlist
-top DRC rules           the top ran the kit's main rules only, and the extra rules  T7 sign-off
-                        ran on the partition's layout alone
-routed repair           the repair of the routed wiring was stopped as not          T7
-                        converging, so no repaired top exists
-fitted parasitics       the flow's layer parasitics were fitted to one layout at    T7
-                        the slow corner, and the fast corner uses the same values
-partition drop          not measured again under the top's TopMetal2 straps, which  T2
-under the straps        take the bus feed from 12 of the four partitions' 184 VSS
+top hold                hold -0.028 ns at slow, -0.001 ns at typical and -0.017 ns  T19 sign-off
+                        at fast, in every mode, on 6, 1 and 1 scan data pins
+                        (``u_coarse_hist/g_coarse[21].entry_peak[4]`` to the scan
+                        input of ``u_coarse_hist/read_sum[0]``), with setup at
+                        +0.006 ns. The flow repairs hold to a margin of 0.05 ns on
+                        its routed estimate, which sign-off's extraction undercuts
+                        by up to 0.06 ns on these paths. A hold margin of 0.12 ns
+                        after global routing is tried in run T20.
+repaired top            the top repaired on sign-off's parasitics (variant          T19 (variant eco)
+                        ``eco``) meets hold, but its routing pass writes every net
+                        back without the router's minimum-area patches, and it
+                        failed sign-off's routing check on 19,795 minimum-area
+                        shapes. It is not used, and every figure of run T19 in
+                        this document is of variant ``base``.
+flat timing             flat timing of run T19 with run P10's partition netlists    T19 own check
+                        and both levels' sign-off parasitics gives setup
+                        -0.186 ns at slow (TNS -1.88 ns), and hold -0.105 ns at
+                        slow and -0.068 ns at fast, in every mode. Through the
+                        partitions' outputs setup is +0.409 ns and hold
+                        +0.344 ns, and through their inputs setup is +1.016 ns
+                        and hold -0.006 ns at fast. 24,456 drivers had no
+                        parasitics in the flat run, so its wire delays are partly
+                        missing, and the cause of the setup paths has not been
+                        read.
+top DRC rules           the top ran the kit's main rules only (590 rules), and the  T19 and P10 sign-off
+                        extra rules ran on the partition's layout alone (862
+                        rules)
+fitted parasitics       the flow's layer parasitics were fitted to run T7's         T7
+                        extraction at the slow corner, and the fast corner uses
+                        the same values
+partition drop          the partition's drop was taken with ideal supplies at its   P10 and T19 sign-off
+under the straps        own straps and not under the top's TopMetal2 straps, which
+                        take the bus feed from 12 of the four partitions' 184 VSS
                         straps
-tests                   mutant survivors (3 of 30 and 1 of 20 control in the top,   T7 and P7 sign-off
-                        4 of 30 and 3 of 20 in the partition), and the bench run
-                        rail_credits runs outside the sign-off command's runs
-UPF (hand-off)          the UPF names 380 clamps by their RTL hierarchy, while the  T7 final netlist
+tests                   mutant survivors, 4 of 30 and 1 of 20 control in the top,   T19 and P10 sign-off
+                        3 of 30 and 3 of 20 control in the partition
+top views (hand-off)    the top's Liberty views and SPEF come from the flow's       hand-off run, T19
+                        extraction, scaled to each corner, because the sign-off
+                        SPEF leaves 1,497 loaded nets of the database without
+                        parasitics (section 7). Their view hold at fast reads
+                        -0.03 ns.
+UPF (hand-off)          the UPF names 380 clamps by their RTL hierarchy, while the  T19 final netlist
                         final netlist is flat and holds 360, since the flow
-                        removed the 20 unloaded ``credit_index`` clamps; no tool
+                        removed the 20 unloaded ``credit_index`` clamps. No tool
                         has read the UPF, and the sign-off command does not judge
-                        it
-Liberty (hand-off)      the supplies are written as plain input pins without arcs,  hand-off run
+                        it.
+Liberty (hand-off)      the supplies are written as plain input pins without arcs,  hand-off run, P10
                         not as supply pins, and no view exists for shift or
                         sum_only
 SDC (hand-off)          the port budgets need the sign-off command's ``sdc.tcl``    hand-off run
                         (section 4.2)
-parasitics (hand-off)   the hand-off run used the flow's extraction, scaled, and    hand-off run
-                        the copy of sign-off parasitics was tested only on a
-                        folder made from that extraction
-top views (hand-off)    every view of the top comes from run T7 (variant            T7
-                        unrepaired) and must be built again from the final top
 ======================  ==========================================================  ======================

@@ -9,7 +9,11 @@ HANDOFF_TOP_DB          ?= $(abspath $(BUILD))/clu_top/results/ihp-sg13g2/clu_to
 HANDOFF_PART_GDS        ?= $(basename $(HANDOFF_PART_DB)).gds
 HANDOFF_TOP_GDS         ?= $(basename $(HANDOFF_TOP_DB)).gds
 HANDOFF_PART_PARASITICS ?= $(abspath $(BUILD))/signoff/clu_part/parasitics
-HANDOFF_TOP_PARASITICS  ?= $(abspath $(BUILD))/signoff/clu_top/parasitics
+# The top's sign-off SPEF names the nets of its gated clock trees with a
+# plain hierarchy slash where the database holds an escaped one, so 1,497
+# loaded nets find no parasitics in it (run T19); the top's views use the
+# flow's extraction instead until the names agree.
+HANDOFF_TOP_PARASITICS  ?= none
 HANDOFF_UPF             := upf/clu_top.upf
 HANDOFF_THREADS         := 1
 
