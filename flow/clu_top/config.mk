@@ -124,7 +124,10 @@ export GPL_ROUTABILITY_DRIVEN  = 1
 export GPL_TIMING_DRIVEN       = 0
 export TNS_END_PERCENT         = 20
 export SETUP_SLACK_MARGIN      = 0.05
-export HOLD_SLACK_MARGIN       = 0.05
+# Hold is repaired after global routing to 0.12 ns on the routed estimate,
+# since sign-off's extraction of run T19 read 0.06 ns less on scan paths
+# whose launch and capture hang on different tree branches.
+export HOLD_SLACK_MARGIN       = 0.12
 
 # ------------------------------------------------------------
 # Clock tree
