@@ -493,8 +493,10 @@ top hold                hold -0.028 ns at slow, -0.001 ns at typical and -0.017 
                         input of ``u_coarse_hist/read_sum[0]``), with setup at
                         +0.006 ns. The flow repairs hold to a margin of 0.05 ns on
                         its routed estimate, which sign-off's extraction undercuts
-                        by up to 0.06 ns on these paths. A hold margin of 0.12 ns
-                        after global routing is tried in run T20.
+                        by up to 0.06 ns on these paths. Run T20, with hold
+                        repaired to 0.12 ns after global routing, meets hold in
+                        sign-off (+0.003 ns at fast), and this document has not
+                        yet been brought to run T20.
 repaired top            the top repaired on sign-off's parasitics (variant          T19 (variant eco)
                         ``eco``) meets hold, but its routing pass writes every net
                         back without the router's minimum-area patches, and it

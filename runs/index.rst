@@ -55,6 +55,7 @@ T16    GDS                     signed-off P7     -0.012 (g)    -0.019     +0.045
 T17    GDS, sign-off           signed-off P9     -0.309 (s)    -5.38      -0.189     0           0       rebuilt from empty        top_closure
 T18    detailed route, stop    signed-off P10    +0.003 (g)    0          +0.029     0           0       6 threads, stopped        top_closure
 T19    GDS, sign-off           signed-off P11    +0.006 (s)    0          -0.028     0           0       make signoff, clean       top_closure
+T20    GDS, sign-off           signed-off P11    +0.041 (s)    0          +0.003     0           0       hold margin 0.12 ns       top_closure
 =====  ======================  ================  ============  =========  =========  ==========  ======  ========================  ==================
 
 Run T4 was stopped during the router's overflow-removal passes (21 of 30)

@@ -222,3 +222,62 @@ in the whole routed top and writes every net back without the router's
 minimum-area patches: run T19's base DEF holds 98,091 patch rectangles and
 the repaired one 6. The repaired variant is therefore not signed off, and
 ``make signoff`` signs off the base variant.
+
+Run T20, hold margin
+--------------------
+
+Run T19's hold misses lie on scan paths whose launching register hangs on a
+gated branch and whose capturing flop hangs on the ungated tree. The flow
+repaired hold to 0.05 ns on its routed estimate, and sign-off's extraction
+read up to 0.06 ns less on those paths. Run T20 repairs hold to 0.12 ns in
+the repair rounds after global routing (``HOLD_SLACK_MARGIN``, now 0.12 in
+``flow/clu_top/config.mk``). It takes run T19's database after the clock
+tree, which that setting does not touch, and runs global routing, detailed
+routing and the final steps on 8 threads. The first start was stopped by
+mistake during its first repair round and was started again from the same
+database.
+
+The repair found 880 endpoints under the margin in its first round and
+inserted 12 hold buffers, and 103 and 1 in its second. The routed estimate
+ended at setup +0.065 ns and hold +0.084 ns, against +0.006 ns and +0.044 ns
+in run T19. Detailed routing converged to no violations after 20 passes,
+and its antenna rounds after 3.
+
+The top's sign-off run with ``--release`` on run T20 (commit aff4b8b's
+configuration, with run T19's pending row still in place) gave::
+
+    FAIL  slack        63 of 64 items passed
+            fail pending/*: nothing fails under the pending row clu_top:slack: remove the row
+    FAIL  record       18 of 19 items passed
+            fail excepted_endpoints: 452, recorded as 456 (within 0.02)
+    SIGNOFF FAIL clu_top (not signed off): 29 passed; failed: slack, record
+
+Every slack item passes: setup +0.041 ns at slow
+(``u_coarse_hist/g_read[1].now_second`` to ``read_peak[16]``), hold
++0.004 ns at slow and +0.003 ns at fast on scan data pins in the merge and
+the tower-sum stages. The record item compares with run T19's record, whose
+count of excepted endpoints differs by 4. The pending row was removed, and
+the top was signed off again with ``--record`` to write run T20's record.
+
+======================================  ==============  ==============
+Figure (sign-off)                       T19             T20
+======================================  ==============  ==============
+setup, slow (ns)                        +0.006          +0.041
+hold, worst corner (ns)                 -0.028          +0.003
+hold misses (slow, typ, fast)           6, 1, 1         0, 0, 0
+power, typical (mW)                     431.7           431.9
+worst drop, VDD                         0.721%          0.721%
+port skew, slow (ns)                    0.101           0.111
+placed cells but fill                   64,237          65,229
+======================================  ==============  ==============
+
+With the pending row removed, ``signoff run signoff/clu_top.toml -j 14
+--record`` at commit 1e6f5db on run T20 ended::
+
+    PASS  slack        63 of 63 items passed
+    PASS  drc          3 of 3 items passed
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS clu_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The own checks (clamps, four-state run, scan shift, flat timing) were run on
+run T19's netlists and not yet on run T20's.
