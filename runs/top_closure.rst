@@ -281,3 +281,9 @@ With the pending row removed, ``signoff run signoff/clu_top.toml -j 14
 
 The own checks (clamps, four-state run, scan shift, flat timing) were run on
 run T19's netlists and not yet on run T20's.
+
+The release run that followed, ``signoff run signoff/clu_top.toml
+--release -j 14`` at commit cd4f26b on run T20, compared the new record and
+ended::
+
+    SIGNOFF PASS clu_top: 31 passed; not applicable: frozen, rebuilt, faults
