@@ -9,11 +9,15 @@ HANDOFF_TOP_DB          ?= $(abspath $(BUILD))/clu_top/results/ihp-sg13g2/clu_to
 HANDOFF_PART_GDS        ?= $(basename $(HANDOFF_PART_DB)).gds
 HANDOFF_TOP_GDS         ?= $(basename $(HANDOFF_TOP_DB)).gds
 HANDOFF_PART_PARASITICS ?= $(abspath $(BUILD))/signoff/clu_part/parasitics
-# The top's sign-off SPEF names the nets of its gated clock trees with a
-# plain hierarchy slash where the database holds an escaped one, so 1,497
-# loaded nets find no parasitics in it (run T19); the top's views use the
-# flow's extraction instead until the names agree.
-HANDOFF_TOP_PARASITICS  ?= none
+HANDOFF_TOP_PARASITICS  ?= $(abspath $(BUILD))/signoff/clu_top/parasitics
+# The timing views read the layout that the sign-off command exported with
+# its parasitics. Its SPEF writes the nets that the tree builder names after
+# gated clocks with a plain slash, where the flow's database escapes it, so
+# read with the flow's 6_final.odb 1,497 loaded nets of the top found no
+# parasitics (run T19); read with the exported layout every loaded net is
+# annotated (run T20).
+HANDOFF_PART_VIEW_DB    ?= $(HANDOFF_PART_DB)
+HANDOFF_TOP_VIEW_DB     ?= $(abspath $(BUILD))/signoff/clu_top/layout/final.odb
 HANDOFF_UPF             := upf/clu_top.upf
 HANDOFF_THREADS         := 1
 
@@ -34,11 +38,13 @@ HANDOFF_RC_fast   := 0.88
 HANDOFF_DB_clu_part         = $(HANDOFF_PART_DB)
 HANDOFF_GDS_clu_part        = $(HANDOFF_PART_GDS)
 HANDOFF_PARASITICS_clu_part = $(HANDOFF_PART_PARASITICS)
+HANDOFF_VIEW_DB_clu_part    = $(HANDOFF_PART_VIEW_DB)
 HANDOFF_MODES_clu_part     := func shift
 HANDOFF_SUPPLIES_clu_part  := VDD VSS
 HANDOFF_DB_clu_top          = $(HANDOFF_TOP_DB)
 HANDOFF_GDS_clu_top         = $(HANDOFF_TOP_GDS)
 HANDOFF_PARASITICS_clu_top  = $(HANDOFF_TOP_PARASITICS)
+HANDOFF_VIEW_DB_clu_top     = $(HANDOFF_TOP_VIEW_DB)
 HANDOFF_MODES_clu_top      := func shift sum_only
 HANDOFF_SUPPLIES_clu_top   := VDD VDDP VSS
 
@@ -88,7 +94,7 @@ $(HANDOFF_DIR)/$(1)/logs/sdc.done: $(foreach mode,$(HANDOFF_MODES_$(1)),constrai
 # Parasitics and Liberty of one corner. A sign-off parasitics folder, when
 # there is one, must hold every corner and be newer than the database.
 $(HANDOFF_DIR)/$(1)/$(1)_%.lib $(HANDOFF_DIR)/$(1)/$(1)_%.spef: \
-		$$(HANDOFF_DB_$(1)) $(HANDOFF_DIR)/$(1)/logs/sdc.done $(HANDOFF_BLOCK_LIB_$(1)) flow/handoff/views.tcl
+		$$(HANDOFF_VIEW_DB_$(1)) $(HANDOFF_DIR)/$(1)/logs/sdc.done $(HANDOFF_BLOCK_LIB_$(1)) flow/handoff/views.tcl
 	mkdir -p $(HANDOFF_DIR)/$(1)/logs
 	@rm -f $(HANDOFF_DIR)/$(1)/$(1)_$$*.lib $(HANDOFF_DIR)/$(1)/$(1)_$$*.spef
 	@if [ -d $$(HANDOFF_PARASITICS_$(1)) ]; then \
@@ -135,7 +141,7 @@ $(HANDOFF_DIR)/clu_top/clu_top.upf: $(HANDOFF_UPF)
 
 # Where each level's views came from
 handoff_notes = { echo "database: $(2)"; echo "layout: $(3)"; \
-	  echo "timing views: constraints/$(1)_func.sdc without set_driving_cell"; \
+	  echo "timing views: $(HANDOFF_VIEW_DB_$(1)) with constraints/$(1)_func.sdc without set_driving_cell"; \
 	  cat $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/logs/parasitics_$(corner).txt); } \
 	  | tee $(HANDOFF_DIR)/$(1)/notes.txt
 

@@ -287,3 +287,48 @@ The release run that followed, ``signoff run signoff/clu_top.toml
 ended::
 
     SIGNOFF PASS clu_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Flat timing on run T20, cause of the misses
+-------------------------------------------
+
+Flat timing of run T19 failed (setup -0.186 ns, hold -0.105 ns at slow) on
+paths inside the top alone, which sign-off passed or read far less short.
+Run T20's worst setup path, ``u_coarse_hist/g_read[1].now_second`` to
+``read_peak[16]``, read -0.137 ns in the flat session and +0.041 ns in
+sign-off's. The flat session linked the kit's own copy of the standard
+cells' Liberty (``libs.ref/sg13g2_stdcell/lib``, revision 0.1.4), while the
+flow and sign-off read the flow platform's copy (revision 0.1.3); the two
+differ in 4,898 lines, among them the pins' capacitance ranges. Read with
+the platform's views, the same flat session gives +0.041 ns of setup and
++0.004 ns of hold at slow, equal to sign-off's. ``scripts/flat_timing.tcl``
+now reads the platform's views.
+
+The 24,456 drivers without parasitics in each flat session are the
+partitions' unused ``Q_N`` outputs, the clock trees' dummy loads, the
+memories' unread data outputs and 33 unread APB input bits. The script now
+fails if any driver without parasitics has a load or if any driver is
+annotated in part. With the partition's SPEF cut to one net it fails on
+both (``make flat-timing-bad-input``, run by ``make flat-timing``: 965
+drivers annotated in part, 280,544 loaded drivers without parasitics).
+
+``make flat-timing`` on run T20 with run P10's partition netlists ends
+``FLAT PASS`` in every mode and corner:
+
+==========  ===========  ===========  ===========  ===========
+Mode        setup, slow  hold, slow   setup, fast  hold, fast
+==========  ===========  ===========  ===========  ===========
+func        +0.041       +0.004       +2.902       +0.003
+sum_only    +0.041       +0.004       +2.902       +0.003
+shift       +3.603       +0.004       +6.641       +0.003
+==========  ===========  ===========  ===========  ===========
+
+Through the partitions' outputs the worst slacks are +0.469 ns (setup,
+slow) and +0.416 ns (hold, fast), and through their inputs +1.120 ns and
++0.122 ns. In sum_only no path leaves a partition.
+
+The hand-off views of the top now read the layout that the sign-off
+command exports with its SPEF (``layout/final.odb``) rather than the flow's
+``6_final.odb``, whose escaped names of the gated clocks' nets the SPEF
+does not match. ``make handoff`` on runs P10 and T20 then annotates every
+loaded net of the top from the sign-off SPEF at all three corners and ends
+``HANDOFF PASS`` at both levels.

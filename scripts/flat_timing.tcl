@@ -35,14 +35,19 @@ set partitions  {u_part0 u_part1 u_part2 u_part3}
 # Libraries of the corner
 # ------------------------------------------------------------
 
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# The standard cells' views are the flow platform's, which the flow and the
+# sign-off timing read. The kit's own copy is a later revision whose pin
+# capacitances and tables differ: flat timing of run T20 read the histogram's
+# worst path 0.178 ns slower on it than sign-off did.
+set kit   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set cells [setting FLAT_CELL_LIB_DIR $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib]
 switch -- $corner {
   slow {
-    set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    set libraries [list $cells/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib]
   }
   fast {
-    set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    set libraries [list $cells/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib]
   }
   default {
@@ -119,6 +124,70 @@ if {$parasitics eq "none"} {
     read_spef -path $partition $part_spef
   }
   report_parasitic_annotation
+
+  # A driver without parasitics times its net as a bare pin. That stands only
+  # where the driver has nothing to drive: an unused output (Q_N, a memory's
+  # unread data), a clock tree's dummy load or an unread input port.
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set listing [sta::redirect_string_end]
+  if {![regexp {Found (\d+) partially unannotated drivers} $listing -> partial]} {
+    fail "parasitics: no count of partially annotated drivers in the report"
+  }
+  # The unannotated drivers are listed first, the partially annotated ones
+  # after their own heading.
+  set unannotated 0
+  set loaded {}
+  foreach line [split $listing "\n"] {
+    set name [string trim $line]
+    if {[string match "Found * partially unannotated drivers*" $name]} {
+      break
+    }
+    if {$name eq "" || [string match "Found *" $name]} {
+      continue
+    }
+    incr unannotated
+    set driver [get_pins -quiet $name]
+    if {$driver ne ""} {
+      set net [get_nets -quiet -of_objects $driver]
+    } else {
+      # A port's net carries the port's name.
+      set driver [get_ports -quiet $name]
+      set net    [get_nets -quiet $name]
+    }
+    if {$driver eq ""} {
+      lappend loaded "$name (not found)"
+      continue
+    }
+    if {$net eq ""} {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {[get_full_name $pin] ne [get_full_name $driver]} {
+        lappend loaded "$name drives [get_full_name $pin]"
+        break
+      }
+    }
+    foreach port [get_ports -quiet -of_objects $net] {
+      if {[get_full_name $port] ne [get_full_name $driver]} {
+        lappend loaded "$name drives port [get_full_name $port]"
+        break
+      }
+    }
+  }
+  set bad 0
+  if {$partial > 0} {
+    puts "FAIL parasitics: $partial drivers partially annotated"
+    set bad 1
+  }
+  if {[llength $loaded]} {
+    puts "FAIL parasitics: [llength $loaded] of $unannotated unannotated drivers have loads, first [lrange $loaded 0 4]"
+    set bad 1
+  }
+  if {$bad} {
+    fail "parasitics"
+  }
+  puts "PASS parasitics: every loaded driver annotated; $unannotated drivers without parasitics drive no load"
 }
 
 # ------------------------------------------------------------

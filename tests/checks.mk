@@ -14,7 +14,7 @@ CHECKS_SIMLIB   = $(shell yosys-config --datdir)/simlib.v
 TOP_NETLIST_DIR  ?= $(abspath $(BUILD))/clu_top/results/ihp-sg13g2/clu_top/base
 PART_NETLIST_DIR ?= $(abspath $(BUILD))/clu_part/results/ihp-sg13g2/clu_part/base
 
-.PHONY: fourstate clamp-check scan-sim flat-timing
+.PHONY: fourstate clamp-check scan-sim flat-timing flat-timing-bad-input
 
 # ============================================================
 # Cell models
@@ -175,7 +175,25 @@ flat-timing:
 	    tail -n 1 $$log | grep -q '^FLAT PASS' || { echo "$$mode $${corner%%:*}: FAIL, see $$log"; failed=1; }; \
 	  done; \
 	done; \
+	$(MAKE) --no-print-directory flat-timing-bad-input || failed=1; \
 	exit $$failed
+
+# The same session with the partition's parasitics cut to one net must fail
+# on the parasitics (loaded drivers without parasitics, nets read in part);
+# if it does not, the parasitics check cannot fail and the target fails.
+flat-timing-bad-input:
+	@awk '/^\*D_NET/ {n++; if (n > 1) skip = 1} !skip {print} /^\*END/ {skip = 0}' \
+	  $(FLAT_PART_DIR)/parasitics/fast_1p32V_m40C.spef > $(FLAT_WORK)/cut_part.spef
+	@FLAT_MODE=func FLAT_CORNER=fast FLAT_PARASITICS=spef \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) \
+	  FLAT_TOP_SPEF=$(FLAT_TOP_DIR)/parasitics/fast_1p32V_m40C.spef FLAT_PART_SPEF=$(FLAT_WORK)/cut_part.spef \
+	  sta -no_init -exit scripts/flat_timing.tcl > $(FLAT_WORK)/bad_input.log 2>&1; true
+	@rm -f $(FLAT_WORK)/cut_part.spef
+	@grep -q '^FAIL parasitics: .* partially annotated' $(FLAT_WORK)/bad_input.log \
+	  && grep -q '^FAIL parasitics: .* unannotated drivers have loads' $(FLAT_WORK)/bad_input.log \
+	  && tail -n 1 $(FLAT_WORK)/bad_input.log | grep -q '^FLAT FAIL' \
+	  && echo "bad input (partition parasitics cut to one net): FAIL as it should" \
+	  || { echo "bad input: FAIL, the cut parasitics were not caught ($(FLAT_WORK)/bad_input.log)"; exit 1; }
 
 # ============================================================
 # Ring select proof
