@@ -75,5 +75,6 @@ signoff:
 	step $(MAKE) clamp-check; \
 	step $(MAKE) fourstate FOURSTATE_NETLIST=$(abspath $(BUILD))/clu_top/results/ihp-sg13g2/clu_top/base/6_final.v; \
 	step $(MAKE) flat-timing; \
+	step $(MAKE) antenna-strict; \
 	step $(MAKE) ring-select-proof; \
 	exit $$status

@@ -225,3 +225,34 @@ ring-select-proof:
 	@grep -q 'model found: FAIL' $(RING_PROOF_WORK)/broken.log \
 	  || { echo "ring select proof: FAIL, the cut pair gave no counterexample ($(RING_PROOF_WORK)/broken.log)"; exit 1; }
 	@echo "ring select proof: PASS (proved; the cut pair fails as it should)"
+
+# ============================================================
+# Antennas across the partition edge
+# ============================================================
+
+# The partition's abstract carries no antenna values, so the router and the
+# sign-off command's antenna check cannot see a top wire that ends on a
+# gate inside a partition. The kit's own antenna deck credits a diode that
+# only a higher metal joins. This target runs a stricter copy of that deck,
+# written into the build folder at run time (a diode counts only on the
+# layers up to which it is joined), on the top's merged layout.
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_TOP   ?= clu_top
+ANTENNA_GDS   ?= $(TOP_NETLIST_DIR)/6_final.gds
+ANTENNA_WORK  := $(CHECKS_DIR)/antenna/$(ANTENNA_TOP)
+ANTENNA_THREADS ?= 6
+
+.PHONY: antenna-strict
+antenna-strict:
+	@test -s $(ANTENNA_GDS) || { echo "FAIL missing $(ANTENNA_GDS)"; exit 1; }
+	@mkdir -p $(ANTENNA_WORK)
+	@sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_WORK)/strict.drc
+	@test $$(diff $(ANTENNA_DECKS)/antenna.drc $(ANTENNA_WORK)/strict.drc | grep -c '^>') -eq 4 \
+	  || { echo "FAIL the kit's antenna deck changed: the stricter copy does not apply"; exit 1; }
+	@rm -f $(ANTENNA_WORK)/antenna.lyrdb
+	@echo "INFO stricter antenna deck on $(ANTENNA_GDS), log $(ANTENNA_WORK)/antenna.log"
+	@klayout -b -r $(ANTENNA_WORK)/strict.drc -rd input=$(ANTENNA_GDS) -rd topcell=$(ANTENNA_TOP) \
+	  -rd report=$(ANTENNA_WORK)/antenna.lyrdb -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_WORK)/antenna.log 2>&1 \
+	  || { tail -5 $(ANTENNA_WORK)/antenna.log; echo "FAIL the antenna deck stopped"; exit 1; }
+	@$(PYTHON) scripts/antenna_report.py $(ANTENNA_WORK)/antenna.lyrdb

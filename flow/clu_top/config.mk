@@ -128,6 +128,8 @@ export SETUP_SLACK_MARGIN      = 0.05
 # since sign-off's extraction of run T19 read 0.06 ns less on scan paths
 # whose launch and capture hang on different tree branches.
 export HOLD_SLACK_MARGIN       = 0.12
+# The repair on the built tree keeps hold to 0.05 ns (post_cts.tcl).
+export CTS_HOLD_SLACK_MARGIN   = 0.05
 
 # ------------------------------------------------------------
 # Clock tree

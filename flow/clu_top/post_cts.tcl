@@ -211,7 +211,16 @@ report_clock_skew -setup -digits 3
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_checks -path_delay max -group_path_count 8 -endpoint_path_count 1 -format end -digits 3
+
+# Hold is repaired here to the tree's own margin, and to the routed margin
+# only after global routing, where the estimate is near sign-off's. The
+# routed margin of 0.12 ns applied here too cost setup (run T21: -0.098 ns
+# after this repair and -0.847 ns at global routing, against -0.062 and
+# -0.665 ns with 0.05 ns here in run T19).
+set routed_hold_margin $::env(HOLD_SLACK_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) $::env(CTS_HOLD_SLACK_MARGIN)
 repair_timing_helper
+set ::env(HOLD_SLACK_MARGIN) $routed_hold_margin
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 utl::info FLW 976 "Placement violations after repair: [check_placement -verbose]."
 estimate_parasitics -placement
