@@ -332,3 +332,38 @@ command exports with its SPEF (``layout/final.odb``) rather than the flow's
 does not match. ``make handoff`` on runs P10 and T20 then annotates every
 loaded net of the top from the sign-off SPEF at all three corners and ends
 ``HANDOFF PASS`` at both levels.
+
+Stricter antenna deck on run T20
+--------------------------------
+
+The partition's abstract carries no antenna values, so neither the router
+nor the sign-off command's antenna check sees a top wire that ends on a gate
+inside a partition, and the kit's own antenna deck credits a driver's
+diffusion that only a higher metal joins. ``make antenna-strict`` runs a
+copy of the kit's deck, written into the build folder at run time, in which
+a diode counts only on the layers up to which it is joined, on the top's
+merged layout (32 minutes on 6 threads, 5.2 GB). On run T20 it reports 6
+gates over the ratio of 200 (each gate once for each metal from the layer
+of its long wire up, 62 items in all):
+
+========================================================  =====  =========
+Gate (net)                                                Ratio  Long wire
+========================================================  =====  =========
+``u_part3/hold18423`` (partition input ``merged_x[11]``)  230.7  Metal2
+``u_event_ctrl/g_credit[3].records[254]`` (D)             200.7  Metal2
+``u_mode_merge/g_group[3].group_weight[8]`` (D)           200.4  Metal2
+``u_coarse_hist/_22369_`` (a22oi_1, B2)                   203.0  Metal3
+``hold21375`` (``u_mode_merge/above[90]``)                203.5  Metal4
+``u_mode_merge/g_group[1].group_weight[9]``               200.8  Metal4
+========================================================  =====  =========
+
+The partition's layout alone passes the same deck (run P10, 12 minutes).
+The gate inside ``u_part3`` is the hold buffer on partition input
+``merged_x[11]``; the partition's own diode on that net and the top's diode
+beside the pin are both joined above Metal2, so the top's and the
+partition's Metal2 on the net add up with no diode. The five gates in the
+spine lie just over the ratio, which OpenROAD's antenna check, whose rounds
+after detailed routing repair with no margin, passes. They stand in the
+pending row ``antenna_strict``. Neither a ratio margin in the rounds after
+detailed routing nor diodes joined on Metal1 beside each partition input
+gate has been tried yet.
