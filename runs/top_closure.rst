@@ -367,3 +367,44 @@ after detailed routing repair with no margin, passes. They stand in the
 pending row ``antenna_strict``. Neither a ratio margin in the rounds after
 detailed routing nor diodes joined on Metal1 beside each partition input
 gate has been tried yet.
+
+Run T21, make signoff with the routed hold margin on the tree too
+-----------------------------------------------------------------
+
+``make signoff NUM_CORES=8`` ran from a clean checkout of commit bb8b35b,
+brought to commit dd9e5b1 during the partition's sign-off run (the two
+differ in the own checks' scripts and the records, not in any input of the
+flow). Its partition, run P12, ends ``SIGNOFF PASS`` (29 checks) with the
+figures of runs P10 and P11. Its top, run T21, is the first run built with
+``HOLD_SLACK_MARGIN = 0.12`` from the start, so that the repair on the
+built tree held hold to 0.12 ns as well as the routed rounds:
+
+========================================  ==============  ==============
+Figure (flow)                             T19 (0.05)      T21 (0.12)
+========================================  ==============  ==============
+setup after the repair on the tree (ns)   -0.062          -0.098
+setup at global routing, before repair    -0.665          -0.847
+setup after the routed rounds (ns)        +0.006          -0.007
+hold after the routed rounds (ns)         +0.044          +0.095
+========================================  ==============  ==============
+
+The top's sign-off run ended::
+
+    FAIL  antenna      0 of 1 items passed, 79 s
+            fail nets: 1 nets break an antenna rule: u_coarse_hist/ring_sum[495] on Metal2
+              at hold22815/A (ratio 215.32, at most 200.00)
+    FAIL  slack        58 of 63 items passed, 209 s
+            fail setup/func/slow_1p08V_125C: -0.070844 ns (at least 0),
+              u_binner/bin_coarse_hit[76]$_DFF_PN0_/Q to u_coarse_hist/g_read[1].group_sum[50]$_DFF_P_/D;
+              9 of 20758 endpoints miss, by 0.235 ns in all
+            fail hold/func/slow_1p08V_125C: -0.002454 ns (at least 0),
+              u_event_ctrl/g_credit[0].records[214]$_DFF_P_/Q to u_event_ctrl/swept_mask[2]$_DFFE_PN0P_/SCD
+    SIGNOFF FAIL clu_top (not signed off): 28 passed; failed: antenna, slack
+
+The tree's repair at the routed margin put hold buffers on paths whose
+estimate before routing is far from sign-off's, and setup paid for them
+through every later stage. The repair on the built tree now keeps its own
+margin of 0.05 ns (``CTS_HOLD_SLACK_MARGIN`` in ``flow/clu_top/config.mk``,
+used by ``post_cts.tcl``), and the routed rounds keep 0.12 ns, which is the
+flow of run T20 (run T19's tree, 0.12 ns from global routing). Run T21 is
+not signed off and is not used.
