@@ -18,15 +18,12 @@ time and test the block. Ports, link formats, registers and sequences are
 those of the Piemontite-CLU interface, and the power scheme is that of the
 Piemontite-CLU specification, section 7.
 
-The partition's figures come from run P10, whose layout is that of runs P9
-and P11 and whose whole sign-off run ends ``SIGNOFF PASS``. The top's
-figures come from run T19, the routed top (variant ``base``) that
-``make signoff`` builds from a clean checkout of commit cf0e60b. Its whole
-sign-off run ends ``SIGNOFF OPEN`` on hold slack alone (section 8). The
-views are built by ``make handoff`` from the final database of each level
-(section 7). The top's Liberty views and SPEF come from the flow's
-extraction, scaled to each corner, because the top's sign-off SPEF does not
-name every net as the database does (section 7).
+The partition's figures come from run P10, whose layout is that of runs P9,
+P11 and P12 and whose whole sign-off run ends ``SIGNOFF PASS``. The top's
+figures come from run T20, the routed top (variant ``base``) whose whole
+sign-off run ends ``SIGNOFF PASS``, as does its release run. The views are
+built by ``make handoff`` from the final database of each level, with the
+sign-off parasitics of both levels (section 7).
 
 2 Outline and pins
 ==================
@@ -37,7 +34,7 @@ name every net as the database does (section 7).
 The top is a rectangle of 4,717.68 by 2,785.62 um (13.14 mm2), with its
 origin at the lower left corner. The spine runs the full width between
 y = 1,092.42 and 1,689.66 um (158 rows, 597.24 um). The partitions take the
-corners, each with its pin edge on the spine. Their placement in run T19 is
+corners, each with its pin edge on the spine. Their placement in run T20 is
 given in the following table.
 
 ==========  ===========  ==============================  ===================  ==================================
@@ -53,7 +50,7 @@ u_part3     MX           2,373.60, 26.46 to 4,687.68,    north, y = 1,092.42  3,
                          1,092.42
 ==========  ===========  ==============================  ===================  ==================================
 
-The abstract ``clu_top.lef`` of run T19 is class BLOCK with 644 signal pins
+The abstract ``clu_top.lef`` of run T20 is class BLOCK with 644 signal pins
 and the three supply pins of section 3. Its obstructions cover the whole
 outline on every layer from Metal1 to TopMetal2, so no wire of the parent
 may cross the block.
@@ -66,7 +63,7 @@ the test controls are on the west edge on Metal3, the link outputs on the
 east edge on Metal3, and the APB and board pins on the south edge on Metal2,
 within 200 um of the centre line (x = 2,358.84 um). Pin positions are the
 centres of the pin shapes along their edge, as written by ``make handoff``
-into the pin map of run T19. They are given in the following table.
+into the pin map of run T20. They are given in the following table.
 
 =============  =====  =====  ======  ============================
 Port group     Pins   Edge   Layer   Position along the edge (um)
@@ -137,7 +134,7 @@ Each supply enters the top at six TopMetal2 taps, three on the north edge
 bus and three on the south one, at x = 786, 2,358 and 3,932 um. The taps are
 the supply pins of the abstract, and the top's sign-off run feeds its static
 drop analysis at the same points. They are given in the following table
-(run T19).
+(run T20).
 
 ======  ============================  ============================  ============
 Supply  Tap centre, south (y, um)     Tap centre, north (y, um)     Tap size (um)
@@ -155,10 +152,10 @@ the rail is good through ``vddp_good`` (section 5).
 
 The currents in the following table are the power of the workload's
 full-load window (27,920 to 30,052 ns) at the typical corner, from the top's
-whole sign-off run on run T19, divided by 1.20 V. That run counts each
+whole sign-off run on run T20, divided by 1.20 V. That run counts each
 partition at the 81.84 mW (68.2 mA) of the partition's own sign-off run
 (run P10), so the 327.4 mW drawn from VDDP is four times that figure, and
-the top's own 104.4 mW is drawn from VDD. The mean per tap assumes that the
+the top's own 104.5 mW is drawn from VDD. The mean per tap assumes that the
 six taps of a supply share its current evenly, which no analysis has
 checked. The sizing load is 1.25 times full load, the load at which the
 specification's drop limit of 2% applies.
@@ -167,9 +164,9 @@ specification's drop limit of 2% applies.
 Supply  Power (mW)      Current (mA)  Mean per tap    At the sizing load
                                       (mA)            (mA)
 ======  ==============  ============  ==============  ====================
-VDD     104.4           87.0          14.5            108.7
+VDD     104.5           87.1          14.5            108.9
 VDDP    327.4           272.8         45.5            341.0
-VSS     431.7           359.8         60.0            449.7
+VSS     431.9           359.9         60.0            449.9
 ======  ==============  ============  ==============  ====================
 
 3.3 Static drop
@@ -183,9 +180,9 @@ specification's shares of its 1.6% at full load.
 ====================  =====================  ========  ==========================
 Supply and level      Worst drop             Limit     Run
 ====================  =====================  ========  ==========================
-VDD, top              0.721% (8.65 mV)       1.0%      T19
-VDDP, top             0.114% (1.36 mV)       1.0%      T19
-VSS, top              0.384% (4.6 mV)        1.0%      T19
+VDD, top              0.721% (8.65 mV)       1.0%      T20
+VDDP, top             0.114% (1.36 mV)       1.0%      T20
+VSS, top              0.382% (4.58 mV)       1.0%      T20
 VDD, inside the       0.264% (3.17 mV)       0.6%      P10
 partition
 VSS, inside the       0.281% (3.37 mV)       0.6%      P10
@@ -236,7 +233,7 @@ clu_part   clk    1.159 to 1.726      0.752 to 1.127      0.532 to 0.802
 
 The partition's views were written from run P10's sign-off parasitics. Their
 mean clock-to-output is 2.257, 1.448 and 0.998 ns at slow, typical and fast.
-The top's views of run T19 do not hold register insertion delays, since the
+The top's views of run T20 do not hold register insertion delays, since the
 top's clock ports drive its own trees. The clock figures of the top's
 sign-off run are given in the following table, as the mean
 clock arrival at the top's registers and the port skew in the functional
@@ -246,15 +243,15 @@ functional SDC on each clock port.
 =====  ============  ==========  ==========  ==========  ========  ======
 Clock  Figure        slow (ns)   typ (ns)    fast (ns)   Limit     Run
 =====  ============  ==========  ==========  ==========  ========  ======
-clk    mean arrival  4.096       2.606       1.790                 T19
-clk    port skew     0.101       0.043       0.052       0.5 ns    T19
-pclk   mean arrival  1.183       0.753       0.511                 T19
-pclk   port skew     0.007       0.006       0.005       1.0 ns    T19
+clk    mean arrival  4.012       2.548       1.746                 T20
+clk    port skew     0.111       0.035       0.046       0.5 ns    T20
+pclk   mean arrival  1.080       0.686       0.469                 T20
+pclk   port skew     0.008       0.006       0.004       1.0 ns    T20
 =====  ============  ==========  ==========  ==========  ========  ======
 
-The top's tree reaches 10,109 clock pins, and its worst clock slew is 110 ps
-at typical against a limit of 150 ps (run T19). In shift, the port skew of
-``clk`` is 0.139 ns at slow against 1.2 ns.
+The top's tree reaches 10,109 clock pins, and its worst clock slew is 108 ps
+at typical against a limit of 150 ps (run T20). In shift, the port skew of
+``clk`` is 0.136 ns at slow against 1.2 ns.
 
 4.2 Modes
 ---------
@@ -290,10 +287,9 @@ drivers, loads and the pclk to clk handshake bounds), ``clu_top_ports.sdc``
 The view runs report the worst functional slack of each level on the
 parasitics that they read, without the input drivers and with the clocks'
 source latency at 0. The figures of the partition's view runs of run P10,
-on its sign-off parasitics, are given in the following table beside the
-sign-off figures of the same layout, worst of all modes. The top's view runs
-read the flow's extraction of run T19, scaled by 1.12, 1.00 and 0.88 at
-slow, typical and fast.
+and of the top's view runs of run T20, each on its level's sign-off
+parasitics, are given in the following table beside the sign-off figures of
+the same layout, worst of all modes.
 
 =========  ======  ===========  ===========  ===============  ===============  ======
 Level      Corner  View setup   View hold    Sign-off setup   Sign-off hold    Run
@@ -302,13 +298,14 @@ Level      Corner  View setup   View hold    Sign-off setup   Sign-off hold    R
 clu_part   slow    +0.19        +0.05        +0.086           +0.048           P10
 clu_part   typ     +1.75        +0.03        +1.700           +0.028           P10
 clu_part   fast    +2.62        +0.01        +2.594           +0.014           P10
-clu_top    slow    +0.01        +0.04        +0.006           -0.028           T19
-clu_top    typ     +1.92        +0.00        +1.934           -0.001           T19
-clu_top    fast    +2.94        -0.03        +2.956           -0.017           T19
+clu_top    slow    +0.04        +0.08        +0.041           +0.004           T20
+clu_top    typ     +1.90        +0.05        +1.901           +0.028           T20
+clu_top    fast    +2.92        +0.00        +2.928           +0.003           T20
 =========  ======  ===========  ===========  ===============  ===============  ======
 
-The top's hold misses are the open item of section 8, and the same paths
-miss in every mode.
+The views' hold at slow and typical reads above sign-off's. The view runs
+time the top without the functional SDC's input drivers, the clock ports'
+among them; the difference has not been traced path by path.
 
 5 Power intent and sequences
 ============================
@@ -383,7 +380,7 @@ Twenty mux-D scan chains run from ``scan_in[i]`` to ``scan_out[i]`` while
 ``pclk``. In test mode the partition clock gates pass the clock, the clamps
 pass the partition outputs and each partition's reset is taken from the
 ``rst_n`` pin. The chains were counted from the databases of runs P10 and
-T19 by ``make handoff``, which follows each chain from its scan input
+T20 by ``make handoff``, which follows each chain from its scan input
 through buffers, delay cells and clamps to its scan output. Every chain
 keeps its polarity. The chains are given in the following table.
 
@@ -425,6 +422,9 @@ HANDOFF_PART_GDS          the partition's database with .gds for .odb
 HANDOFF_TOP_GDS           the top's database with .gds for .odb
 HANDOFF_PART_PARASITICS   signoff/clu_part/parasitics
 HANDOFF_TOP_PARASITICS    signoff/clu_top/parasitics
+HANDOFF_PART_VIEW_DB      the partition's database (HANDOFF_PART_DB)
+HANDOFF_TOP_VIEW_DB       signoff/clu_top/layout/final.odb, the top's layout as the sign-off
+                          command exported it with its parasitics
 ========================  ===============================================================
 
 Each level's views go to ``handoff/<level>/`` under the build folder, as
@@ -461,20 +461,23 @@ from fast to slow (which catches a view written with several corners
 loaded), the SPEF's design and nets, every mode's SDC and its sourced files,
 the UPF against its source, and the scan chains against the scan inputs.
 
-On run P10's partition and run T19's top, from an empty folder and with the
-sign-off parasitics of both runs, the target failed after 2 min 10 s. Each
-of the top's view runs stopped on error FLW-0984, because 1,497 loaded nets
-of the top's database found no parasitics in the sign-off SPEF. The names
-not found are those of the clock buffers that the tree builder names after
-gated clocks (such as ``clkbuf_0_u_coarse_hist/g_coarse[0].entry_clk``),
-which hold a slash that the database escapes and the sign-off SPEF does not.
-The top's views therefore take the flow's extraction (``HANDOFF_TOP_PARASITICS``
-is ``none`` in ``flow/handoff.mk``). With that setting ``make handoff`` on
-the same databases builds every view of both levels and ends ``HANDOFF PASS``
-for each, with 644 signal pins in the top's abstract, Liberty and pin map,
-312 clock-to-output arcs in each top view, and a mean clock-to-output of
-2.088, 3.063 and 4.810 ns at fast, typical and slow. The figures of sections
-2 and 6 come from this run.
+On run P10's partition and run T19's top, with the sign-off parasitics of
+both runs, each of the top's view runs stopped on error FLW-0984, because
+1,497 loaded nets of the flow's database (``6_final.odb``) found no
+parasitics in the sign-off SPEF. The names not found are those of the clock
+buffers that the tree builder names after gated clocks (such as
+``clkbuf_0_u_coarse_hist/g_coarse[0].entry_clk``), which hold a slash that
+the database escapes and the sign-off SPEF does not. The top's timing views
+are therefore taken from the layout that the sign-off command exports beside
+its parasitics (``HANDOFF_TOP_VIEW_DB``), whose net names the SPEF matches,
+while its abstract, netlists, layout and scan chains still come from the
+flow's database. On run P10's partition and run T20's top, from an empty
+hand-off folder, ``make handoff`` annotates every loaded net of both levels
+from the sign-off SPEF at all three corners and ends ``HANDOFF PASS`` for
+each, with 644 signal pins in the top's abstract, Liberty and pin map, 63,599
+nets in each top SPEF, 312 clock-to-output arcs in each top view, and a mean
+clock-to-output of 2.081, 3.057 and 4.816 ns at fast, typical and slow. The
+figures of sections 2, 4.3 and 6 come from this run.
 
 8 Open items
 ============
@@ -487,50 +490,32 @@ were built (section 7).
 ======================  ==========================================================  ======================
 Item                    State                                                       Run
 ======================  ==========================================================  ======================
-top hold                hold -0.028 ns at slow, -0.001 ns at typical and -0.017 ns  T19 sign-off
-                        at fast, in every mode, on 6, 1 and 1 scan data pins
-                        (``u_coarse_hist/g_coarse[21].entry_peak[4]`` to the scan
-                        input of ``u_coarse_hist/read_sum[0]``), with setup at
-                        +0.006 ns. The flow repairs hold to a margin of 0.05 ns on
-                        its routed estimate, which sign-off's extraction undercuts
-                        by up to 0.06 ns on these paths. Run T20, with hold
-                        repaired to 0.12 ns after global routing, meets hold in
-                        sign-off (+0.003 ns at fast), and this document has not
-                        yet been brought to run T20.
+antennas across the     the stricter antenna deck on the top's merged layout        T20 own check
+partition edge          (``make antenna-strict``) reports 6 gates over the ratio
+                        of 200: the hold buffer on partition input
+                        ``merged_x[11]`` inside ``u_part3`` at 230.7, on Metal2
+                        of both levels with no diode joined up to Metal2, and 5
+                        gates in the spine at 200.4 to 203.5. The partition's
+                        layout alone passes it.
 repaired top            the top repaired on sign-off's parasitics (variant          T19 (variant eco)
                         ``eco``) meets hold, but its routing pass writes every net
                         back without the router's minimum-area patches, and it
                         failed sign-off's routing check on 19,795 minimum-area
-                        shapes. It is not used, and every figure of run T19 in
-                        this document is of variant ``base``.
-flat timing             flat timing of run T19 with run P10's partition netlists    T19 own check
-                        and both levels' sign-off parasitics gives setup
-                        -0.186 ns at slow (TNS -1.88 ns), and hold -0.105 ns at
-                        slow and -0.068 ns at fast, in every mode. Through the
-                        partitions' outputs setup is +0.409 ns and hold
-                        +0.344 ns, and through their inputs setup is +1.016 ns
-                        and hold -0.006 ns at fast. 24,456 drivers had no
-                        parasitics in the flat run, so its wire delays are partly
-                        missing, and the cause of the setup paths has not been
-                        read.
-top DRC rules           the top ran the kit's main rules only (590 rules), and the  T19 and P10 sign-off
+                        shapes. It is not used, and every figure of this
+                        document is of variant ``base``.
+top DRC rules           the top ran the kit's main rules only (590 rules), and the  T20 and P10 sign-off
                         extra rules ran on the partition's layout alone (862
                         rules)
 fitted parasitics       the flow's layer parasitics were fitted to run T7's         T7
                         extraction at the slow corner, and the fast corner uses
                         the same values
-partition drop          the partition's drop was taken with ideal supplies at its   P10 and T19 sign-off
+partition drop          the partition's drop was taken with ideal supplies at its   P10 and T20 sign-off
 under the straps        own straps and not under the top's TopMetal2 straps, which
                         take the bus feed from 12 of the four partitions' 184 VSS
                         straps
-tests                   mutant survivors, 4 of 30 and 1 of 20 control in the top,   T19 and P10 sign-off
+tests                   mutant survivors, 4 of 30 and 1 of 20 control in the top,   T20 and P10 sign-off
                         3 of 30 and 3 of 20 control in the partition
-top views (hand-off)    the top's Liberty views and SPEF come from the flow's       hand-off run, T19
-                        extraction, scaled to each corner, because the sign-off
-                        SPEF leaves 1,497 loaded nets of the database without
-                        parasitics (section 7). Their view hold at fast reads
-                        -0.03 ns.
-UPF (hand-off)          the UPF names 380 clamps by their RTL hierarchy, while the  T19 final netlist
+UPF (hand-off)          the UPF names 380 clamps by their RTL hierarchy, while the  T20 final netlist
                         final netlist is flat and holds 360, since the flow
                         removed the 20 unloaded ``credit_index`` clamps. No tool
                         has read the UPF, and the sign-off command does not judge
