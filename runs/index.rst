@@ -30,6 +30,7 @@ P9     sign-off, PASS          names             +0.086      0          +0.014  
 P10    sign-off, PASS          names             +0.086      0          +0.014     0          0       rebuilt from empty        part_signoff
 P11    sign-off, PASS          names             +0.086      0          +0.014     0          0       make signoff, clean       part_signoff
 P12    sign-off, PASS          names             +0.086      0          +0.014     0          0       make signoff, clean       top_closure
+P13    sign-off, PASS          names             +0.086      0          +0.014     0          0       make signoff, clean       top_closure
 =====  ======================  ================  ==========  =========  =========  =========  ======  ========================  ====================
 
 The top's runs are given in the following table.
@@ -58,6 +59,7 @@ T18    detailed route, stop    signed-off P10    +0.003 (g)    0          +0.029
 T19    GDS, sign-off           signed-off P11    +0.006 (s)    0          -0.028     0           0       make signoff, clean       top_closure
 T20    GDS, sign-off           signed-off P11    +0.041 (s)    0          +0.003     0           0       hold margin 0.12 ns       top_closure
 T21    GDS, sign-off           signed-off P12    -0.071 (s)    -0.235     -0.002     0           0       0.12 ns on the tree too   top_closure
+T22    global route, stop      signed-off P13    -0.587 (g)    -1.105     +0.113     0           -       T20's flow, not repeated  top_closure
 =====  ======================  ================  ============  =========  =========  ==========  ======  ========================  ==================
 
 Run T4 was stopped during the router's overflow-removal passes (21 of 30)

@@ -408,3 +408,40 @@ margin of 0.05 ns (``CTS_HOLD_SLACK_MARGIN`` in ``flow/clu_top/config.mk``,
 used by ``post_cts.tcl``), and the routed rounds keep 0.12 ns, which is the
 flow of run T20 (run T19's tree, 0.12 ns from global routing). Run T21 is
 not signed off and is not used.
+
+Run T22, make signoff on run T20's flow, stopped
+------------------------------------------------
+
+``make signoff NUM_CORES=7`` ran from a clean checkout of commit 1e1e71a,
+whose flow is run T20's: hold repaired to 0.05 ns on the built tree and to
+0.12 ns in the rounds after global routing, every flow stage on 8 threads.
+Its partition (run P13) was built again, its sign-off run ends ``SIGNOFF
+PASS`` (29 checks), and its views equal those of runs P10 and P12 byte for
+byte. Its top did not repeat run T19's tree:
+
+========================================  ==============  ==============
+Figure (flow)                             T19             T22
+========================================  ==============  ==============
+placement area after global placement     +71.21%         +66.85%
+setup after the repair on the tree (ns)   -0.062          -0.594
+setup at global routing, before repair    -0.665          -0.847 (T21)
+                                                          -0.767 (round 1)
+setup after the routed rounds (ns)        +0.006          -0.587
+hold after the routed rounds (ns)         +0.044          +0.113
+========================================  ==============  ==============
+
+The setup repair stayed at -0.73 to -0.59 ns on one endpoint,
+``u_binner/bin_slot[3]``, through the repair on the tree and three routed
+rounds, so the run was stopped during detailed routing and not signed off.
+
+The top's runs do not repeat. Runs T19, T21 and T22 were built from the
+same synthesised netlist (equal but for the source paths in its
+attributes), the same partition views and the same floorplan database
+(equal checksums of ``2_1_floorplan.odb``), yet the database after the
+placement of the partitions (``2_2_floorplan_macro.odb``) already has a
+different checksum in each run, and global placement's first iteration
+differs (HPWL 6,956,374,502 in T19 against 6,954,686,866 in T21). The
+partition's runs, on the same machine and thread count, repeat exactly. The
+source of the difference has not been found. Run T20's layout, which sign-off
+passes, was built from run T19's tree and is not rebuilt by one ``make
+signoff``; that stands in the pending row ``make_signoff_top``.
