@@ -445,3 +445,26 @@ partition's runs, on the same machine and thread count, repeat exactly. The
 source of the difference has not been found. Run T20's layout, which sign-off
 passes, was built from run T19's tree and is not rebuilt by one ``make
 signoff``; that stands in the pending row ``make_signoff_top``.
+
+The own checks of ``make signoff`` ran on run T21's netlists to the end:
+the partition's and the top's scan shift, the clamp check, the four-state
+run and the ring proof pass, and flat timing fails with setup -0.071 ns and
+hold -0.002 ns at slow in func, the figures of run T21's sign-off run, with
+every loaded driver annotated. Its bad-input run failed as it should.
+
+Release runs at commit 9facd5c
+------------------------------
+
+On run P10's partition and run T20's top, in the working checkout at commit
+9facd5c (with the pending rows ``antenna_strict`` and
+``make_signoff_top``, which are the project's own and not the sign-off
+command's), the release runs ended::
+
+    signoff run signoff/clu_part.toml --release -j 6
+    SIGNOFF PASS clu_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    signoff run signoff/clu_top.toml --release -j 7
+    SIGNOFF PASS clu_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Setup is +0.041 ns and hold +0.003 ns at the top, and +0.086 ns and
++0.014 ns in the partition.
