@@ -208,7 +208,10 @@ foreach inst $parts {
       }
     }
   }
-  set loads [lsort -unique $loads]
+  # Sorted by name: a sort of the odb handles follows their memory
+  # addresses, which differ from run to run, and the regions' member order
+  # then changed global placement between runs T19, T21 and T22.
+  set loads [lmap entry [lsort -unique -index 0 [lmap load $loads { list [$load getName] $load }]] { lindex $entry 1 }]
   set clamps $loads
 
   # Clamp enables

@@ -110,7 +110,9 @@ set moves {}
 set early $mean
 set late  $mean
 set count 0
-foreach cell [lsort -unique [lmap cell $port_cells { sta::sta_to_db_inst $cell }]] {
+# Sorted by name, not by handle, whose order follows memory addresses
+set port_cells [lsort -unique -index 0 [lmap cell $port_cells { set db [sta::sta_to_db_inst $cell]; list [$db getName] $db }]]
+foreach cell [lmap entry $port_cells { lindex $entry 1 }] {
   set clock_pin [$cell findITerm CLK]
   if {$clock_pin eq "NULL" || [[$cell getMaster] isBlock]} continue
   set name    [$cell getName]

@@ -26,8 +26,9 @@ foreach bterm [$block getBTerms] {
     lappend last {*}[registers_from [$bterm getNet] driver]
   }
 }
-set first [lsort -unique $first]
-set last [lsort -unique $last]
+# Sorted by name, not by handle, whose order follows memory addresses
+set first [lmap entry [lsort -unique -index 0 [lmap inst $first { list [$inst getName] $inst }]] { lindex $entry 1 }]
+set last  [lmap entry [lsort -unique -index 0 [lmap inst $last { list [$inst getName] $inst }]] { lindex $entry 1 }]
 set rows [lsort -integer -index 0 [lmap row [$block getRows] { list [[$row getBBox] yMin] $row }]]
 foreach insts [list $first $last] centre [list $third [expr {2 * $third}]] {
   set gap [expr {4 * $site_w}]
