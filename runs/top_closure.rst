@@ -441,10 +441,19 @@ attributes), the same partition views and the same floorplan database
 placement of the partitions (``2_2_floorplan_macro.odb``) already has a
 different checksum in each run, and global placement's first iteration
 differs (HPWL 6,956,374,502 in T19 against 6,954,686,866 in T21). The
-partition's runs, on the same machine and thread count, repeat exactly. The
-source of the difference has not been found. Run T20's layout, which sign-off
-passes, was built from run T19's tree and is not rebuilt by one ``make
-signoff``; that stands in the pending row ``make_signoff_top``.
+partition's runs, on the same machine and thread count, repeat exactly.
+
+Two runs of the partitions' placement from the same floorplan database gave
+different databases, whose DEFs differ only in the member order of the
+clamp regions' groups. ``floorplan.tcl`` sorted the clamps with ``lsort
+-unique`` on their odb handles, whose text carries the memory address, so
+the order followed the allocator from run to run; ``global_route.tcl``
+(the port registers' clock moves) and ``tsum.tcl`` (the tower-sum stages)
+sorted handles the same way. All three now sort by instance name (commit
+b40bd01), and two runs of the partitions' placement then give byte-equal
+databases. Run T20's layout, which sign-off passes, was built from run
+T19's tree and is not rebuilt by one ``make signoff``; that stands in the
+pending row ``make_signoff_top``.
 
 The own checks of ``make signoff`` ran on run T21's netlists to the end:
 the partition's and the top's scan shift, the clamp check, the four-state
