@@ -477,3 +477,29 @@ command's), the release runs ended::
 
 Setup is +0.041 ns and hold +0.003 ns at the top, and +0.086 ns and
 +0.014 ns in the partition.
+
+Run T23, the top on the sorted flow (not finished at this record)
+-----------------------------------------------------------------
+
+Run T23 builds the top with commit b40bd01's flow (instances sorted by
+name) in the clean checkout of run T22, brought to that commit, on run
+P13's partition, whose views equal P10's. It was started by ``make
+top-route`` from an empty top folder and is to be followed by the top's
+sign-off run. At this record it was in the antenna rounds of detailed
+routing, with these figures from the flow:
+
+========================================  ==============
+Figure (flow)                             T23
+========================================  ==============
+placement area after global placement     +69.69%
+setup after the repair on the tree (ns)   -0.198
+setup at global routing, before repair    -0.893
+setup after the routed rounds (ns)        -0.091
+hold after the routed rounds (ns)         +0.057
+========================================  ==============
+
+The routed rounds stop once setup is within 0.1 ns (``post_global_route.tcl``),
+so run T23 left its one round at -0.091 ns. Runs T19 to T21 read 0.0 to
+0.06 ns less setup in sign-off than at that point, so run T23 is not
+expected to pass setup. The next attempt is to keep the rounds going until
+setup meets the margin, and it has not been run.
