@@ -60,7 +60,7 @@ T19    GDS, sign-off           signed-off P11    +0.006 (s)    0          -0.028
 T20    GDS, sign-off           signed-off P11    +0.041 (s)    0          +0.003     0           0       hold margin 0.12 ns       top_closure
 T21    GDS, sign-off           signed-off P12    -0.071 (s)    -0.235     -0.002     0           0       0.12 ns on the tree too   top_closure
 T22    global route, stop      signed-off P13    -0.587 (g)    -1.105     +0.113     0           -       T20's flow, not repeated  top_closure
-T23    route, running          signed-off P13    -0.091 (g)    -          +0.057     0           -       sorted by name            top_closure
+T23    GDS, sign-off, stop     signed-off P13    -0.476 (s)    -1.782     -0.110     0           0       sorted by name            top_closure
 =====  ======================  ================  ============  =========  =========  ==========  ======  ========================  ==================
 
 Run T4 was stopped during the router's overflow-removal passes (21 of 30)

@@ -478,15 +478,14 @@ command's), the release runs ended::
 Setup is +0.041 ns and hold +0.003 ns at the top, and +0.086 ns and
 +0.014 ns in the partition.
 
-Run T23, the top on the sorted flow (not finished at this record)
------------------------------------------------------------------
+Run T23, the top on the sorted flow
+-----------------------------------
 
 Run T23 builds the top with commit b40bd01's flow (instances sorted by
 name) in the clean checkout of run T22, brought to that commit, on run
 P13's partition, whose views equal P10's. It was started by ``make
 top-route`` from an empty top folder and is to be followed by the top's
-sign-off run. At this record it was in the antenna rounds of detailed
-routing, with these figures from the flow:
+sign-off run. The flow's figures are the following:
 
 ========================================  ==============
 Figure (flow)                             T23
@@ -499,7 +498,26 @@ hold after the routed rounds (ns)         +0.057
 ========================================  ==============
 
 The routed rounds stop once setup is within 0.1 ns (``post_global_route.tcl``),
-so run T23 left its one round at -0.091 ns. Runs T19 to T21 read 0.0 to
-0.06 ns less setup in sign-off than at that point, so run T23 is not
-expected to pass setup. The next attempt is to keep the rounds going until
-setup meets the margin, and it has not been run.
+so run T23 left its one round at -0.091 ns. Detailed routing then took
+several antenna rounds, each routing the top again. The top's sign-off run
+(``signoff run signoff/clu_top.toml -j 7``) passed 20 checks, among them
+antenna, routing, electrical, clocks and power, and failed slack::
+
+    FAIL  slack        52 of 63 items passed, 310 s
+            fail setup/func/slow_1p08V_125C: -0.47625 ns (at least 0),
+              u_binner/bin_coarse_hit[26]$_DFF_PN0_/Q to u_coarse_hist/g_read[0].group_peak[24]$_DFF_P_/D;
+              24 of 20759 endpoints miss, by 1.782 ns in all
+            fail hold/func/slow_1p08V_125C: -0.1104 ns (at least 0),
+              u_coarse_hist/ring_sum[259]$_DFF_P_/Q to u_binner/bin_energy[4]$_DFF_P_/SCD;
+              115 of 20752 endpoints miss
+            fail hold/func/fast_1p32V_m40C: -0.067142 ns (at least 0),
+              u_coarse_hist/ring_corner[5]$_DFF_P_/Q to u_binner/s1_addend[3]$_DFF_P_/SCD;
+              143 of 20752 endpoints miss
+
+The run was stopped during its drc check to land, so it has no verdict.
+Its misses lie between the binner and the histogram, as in run T22, and
+sign-off read 0.39 ns less setup than the round's estimate, against 0.0 to
+0.06 ns in runs T19 to T21; the cause of that gap has not been read. The
+next attempts, not yet run, are to keep the routed rounds going until setup
+meets its margin and to read the paths between the binner and the
+histogram in runs T22 and T23.
