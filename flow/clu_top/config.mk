@@ -156,14 +156,23 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/post_global_route.tcl
 # post_global_route.tcl repairs antennas with diodes alone
 export SKIP_ANTENNA_REPAIR     = 1
-# The repair of the routed database on its extracted wiring (eco.tcl) runs
-# only with TOP_ECO = 1. In run T7 it sent 4,593 changed nets back to the
-# router, whose violations fell only from 101,198 to 39,569 in four passes
-# and 90 minutes, and the run was stopped.
-TOP_ECO ?= 0
+# The repair of the routed database on its extracted wiring (eco.tcl and
+# eco_repair.tcl) follows detailed routing in the same session, so that the
+# router keeps its own wires and routes only the changed nets again. Its
+# extraction takes the sign-off command's capacitance spread at the slow and
+# fast corners (C_UNIT 1.12 and 0.88 in that command's SPEF), which the
+# flow's single fit of layer_rc.tcl leaves out. In run T7 the repair sent
+# 4,593 changed nets back to the router, from a routed estimate 5.6 ns short
+# of sign-off; the routed rounds of post_global_route.tcl now leave it only
+# the estimate's scatter. TOP_ECO = 0 leaves the repair out.
+TOP_ECO ?= 1
 ifeq ($(TOP_ECO),1)
 export POST_DETAIL_ROUTE_TCL   = $(TOP_FLOW)/eco.tcl
 endif
+export ECO_C_SLOW              = 1.12
+export ECO_C_FAST              = 0.88
+export ECO_SETUP_MARGIN        = 0.05
+export ECO_HOLD_MARGIN         = 0.05
 
 # Plain fill only, since decap cells break M1.b on this kit
 export FILL_CELLS              = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
@@ -182,4 +191,4 @@ $(TOP_STAGE_RESULTS)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLA
 $(TOP_STAGE_RESULTS)/4_1_cts.odb: $(POST_CTS_TCL) $(TOP_FLOW)/clock_moves.tcl
 $(TOP_STAGE_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) $(FASTROUTE_TCL) \
   $(TOP_FLOW)/net_names.tcl $(TOP_FLOW)/clock_moves.tcl $(TOP_FLOW)/clamp_hold.tcl
-$(TOP_STAGE_RESULTS)/5_2_route.odb: $(POST_DETAIL_ROUTE_TCL)
+$(TOP_STAGE_RESULTS)/5_2_route.odb: $(POST_DETAIL_ROUTE_TCL) $(TOP_FLOW)/eco_repair.tcl $(TOP_FLOW)/clamp_hold.tcl

@@ -12,74 +12,16 @@
 set block [ord::get_db_block]
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_before_eco.odb
 
-# ------------------------------------------------------------
-# Extraction
-# ------------------------------------------------------------
+source [file join [file dirname [info script]] eco_repair.tcl]
+set changed $::eco_changed
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_2_route.spef
-read_spef $::env(RESULTS_DIR)/5_2_route.spef
-
-puts "Routed, before repair"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-
-# ------------------------------------------------------------
-# Clamps held
-# ------------------------------------------------------------
-
-source [file join [file dirname [info script]] clamp_hold.tcl]
-
-# ------------------------------------------------------------
-# Repair
-# ------------------------------------------------------------
-
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-  dict set pins_before [$net getName] [llength [$net getITerms]]
-}
-
-# The route stage drops the placement and tree stages' repair settings, so
-# their margins are given here.
-global_route -start_incremental
-repair_design -verbose
-repair_timing -setup_margin 0.05 -hold_margin 0.05 -repair_tns 20 -verbose
-detailed_placement
-utl::info FLW 988 "Placement violations after repair: [check_placement -verbose]."
-
-# Nets whose pins were added, removed, resized or moved lose their wires
-set changed [dict create]
-foreach inst [$block getInsts] {
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $cells_before [$inst getName]] && [dict get $cells_before [$inst getName]] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set changed [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-  set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]} {
-    dict set changed $name $net
-  }
-}
 dict for {name net} $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 989 "Nets routed again after repair: [dict size $changed]."
+utl::info FLW 989 "Nets routed again after the repair: [dict size $changed]."
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
@@ -108,6 +50,12 @@ if {[dict size $changed]} {
     incr rounds
   }
 }
+
+# The repaired top extracted again, as a record of what the repair gained
+eco_extract 5_2_route_eco_after
+eco_report "Routed again after the repair"
+report_checks -path_delay max -group_path_count 5 -format end -digits 3
+report_checks -path_delay min -group_path_count 5 -format end -digits 3
 
 # ------------------------------------------------------------
 # Net names

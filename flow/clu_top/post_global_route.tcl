@@ -38,9 +38,12 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # histogram: in run T10 a repair to -0.076 ns read -3.252 ns (TNS -203.9 ns)
 # once its nets were routed incrementally, and -1.517 ns (TNS -34.7 ns)
 # when the same netlist was routed afresh. Each round repairs on the routed
-# estimate and then routes the whole top again, and the rounds end once
-# setup is within 0.1 ns.
-for {set round 1} {$round <= 3} {incr round} {
+# estimate and then routes the whole top again. The rounds go on until
+# setup meets on the routed estimate, at most five times (about five
+# minutes each): run T23 stopped at -0.093 ns after one round under the
+# earlier rule of 0.1 ns, and its extracted wiring then read -0.476 ns. The
+# rest is left to the repair on the extracted wiring (eco.tcl).
+for {set round 1} {$round <= 5} {incr round} {
   source [file join [file dirname [info script]] clamp_hold.tcl]
 
   # The holds count as edits, and repair stops on them (EST-0104) until an
@@ -61,7 +64,7 @@ for {set round 1} {$round <= 3} {incr round} {
   utl::info FLW 995 [format "Repair round %d, routed afresh: setup %.3f ns, TNS %.3f ns, hold %.3f ns." \
     $round [expr {$setup * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}] \
     [expr {[sta::worst_slack_cmd min] * 1e9}]]
-  if {$setup > -0.1e-9} break
+  if {$setup >= 0.0} break
 }
 
 # ------------------------------------------------------------
