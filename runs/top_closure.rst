@@ -521,3 +521,61 @@ sign-off read 0.39 ns less setup than the round's estimate, against 0.0 to
 next attempts, not yet run, are to keep the routed rounds going until setup
 meets its margin and to read the paths between the binner and the
 histogram in runs T22 and T23.
+
+Run T23, cause of the gap between the routed estimate and sign-off
+------------------------------------------------------------------
+
+Read from run T23's routed-estimate database (``5_1_grt.odb`` with
+``layer_rc.tcl`` and ``estimate_parasitics -global_routing``, slow corner),
+the flow's own extraction of its final layout (``6_final.spef``) and the
+sign-off run's reports and SPEF files.
+
+* The clock is not the cause. On the worst setup path the launch register
+  (``u_binner/bin_coarse_hit[26]``, leaf ``clkbuf_leaf_95``) is clocked
+  0.54 ns after the capture register (``group_peak[24]``, leaf
+  ``clkbuf_leaf_60``) on the estimate and 0.49 ns after it at sign-off.
+* The data path is. Its delay is 7.575 ns on the estimate and 7.993 ns at
+  sign-off, and every stage's load grew: the ``nand4_1`` of the read tree,
+  for one, drives 94.5 fF (slew 1.70 ns, delay 1.51 ns) on the estimate,
+  102.7 fF in the flow's own extraction and 114.1 fF (slew 2.04 ns, delay
+  1.76 ns) at sign-off. Nine of the path's ten cells are ``_1`` drives, with slews
+  of 0.4 to 2.0 ns, so a load error of a tenth moves the path by 0.4 ns.
+* The sign-off command scales the kit's extracted capacitance by 1.12 at
+  the slow corner and 0.88 at the fast one (``*C_UNIT 1.12 PF`` and
+  ``0.88 PF`` in its SPEF files); the flow's extraction is nominal. On the
+  flow's extraction the same path has +0.124 ns of slack.
+* The per-layer fit is not biased: refitted on run T23 (``fit_layer_rc.py``
+  on its final DEF and the sign-off slow SPEF, 28,039 nets, R2 0.926) it
+  gives Metal2 to Metal5 0.197, 0.224, 0.213 and 0.212 fF/um against
+  0.206, 0.208, 0.246 and 0.233 in ``layer_rc.tcl``. The rest of the gap
+  is the scatter of single nets, about 8 % more routed length than global
+  routing on the ``nand4_1`` net, on drivers that magnify it.
+* Hold: on ``ring_sum[259]`` to ``u_binner/bin_energy[4]/SCD`` the gated
+  ring branch is clocked 0.49 ns before the binner's leaf on the estimate
+  (+0.107 ns of hold) and 0.69 ns before it at sign-off (-0.110 ns).
+
+Fix, in commit 9fa2669:
+
+* ``eco.tcl`` runs by default after detailed routing, in the routing
+  session. ``eco_repair.tcl`` extracts the routed wiring, writes it with the
+  two corners' capacitance scale and annotates each corner with its copy,
+  repairs every violating endpoint (setup margin 0.05 ns, TNS 100 %) and
+  hold (margin 0.05 ns), and legalises the new and resized cells alone. The
+  changed nets are routed again, then antenna rounds, then a second
+  extraction reports the result.
+* The routed rounds of ``post_global_route.tcl`` go on until setup meets on
+  the routed estimate, at most five rounds, where they stopped at -0.1 ns.
+
+The repair was tried on run T23's routed database in a session of its own
+(its routing left out). The extraction read the sign-off run's figures::
+
+    [INFO FLW-0946] Routed, before the repair: setup -0.476 ns, TNS -1.782 ns, hold -0.130 ns, slew 0, capacitance 0.
+        final |       4 |       7 |        3 |      0 |     2 |    +0.0% |    0.014 | ...
+    [INFO RSZ-0032] Inserted 536 hold buffers.
+    [INFO FLW-0948] Repair: 556 cells new, resized or moved; 1116 nets changed.
+    [INFO FLW-0946] Repaired, on the routed wiring and the changed nets' estimates: setup 0.014 ns, TNS 0.000 ns, hold 0.050 ns, slew 0, capacitance 0.
+
+Setup needed four buffers removed, seven cells sized up, three buffers and
+two pin swaps; hold needed 536 buffers, on the 549 endpoints under the
+margin of 0.05 ns. The routing of the 1,116 changed nets was not part of
+that trial.
