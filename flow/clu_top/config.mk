@@ -6,6 +6,9 @@
 export DESIGN_NAME             = clu_top
 export DESIGN_NICKNAME         = clu_top
 export PLATFORM                = ihp-sg13g2
+# Set here, since the flow sets its default only after reading this file,
+# and the stage rules at the end of it need the variant's folder
+FLOW_VARIANT                  ?= base
 
 PROJECT_ROOT ?= $(realpath $(dir $(DESIGN_CONFIG))/../..)
 TOP_FLOW      = $(PROJECT_ROOT)/flow/clu_top
