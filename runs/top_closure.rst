@@ -579,3 +579,24 @@ Setup needed four buffers removed, seven cells sized up, three buffers and
 two pin swaps; hold needed 536 buffers, on the 549 endpoints under the
 margin of 0.05 ns. The routing of the 1,116 changed nets was not part of
 that trial.
+
+Stricter antenna deck, a ratio margin in the antenna rounds
+-----------------------------------------------------------
+
+The first of the two fixes named for the pending row ``antenna_strict`` was
+tried on run T23's routed database (``5_route.odb``) in a session of its
+own: ``check_antennas`` finds no violation, and ``repair_antennas
+-ratio_margin 10`` finds none either, twice::
+
+    [INFO ANT-0002] Found 0 net violations.
+    [INFO ANT-0001] Found 0 pin violations.
+    [INFO GRT-0012] Found 0 antenna violations.
+    repair_antennas -ratio_margin 10 returned 0
+
+So no gate is within 10 % of OpenROAD's ratio, although the stricter deck
+found gates over it on run T20's layout. OpenROAD's check credits the
+driver's diffusion to a gate's wires on every layer, where the stricter
+deck counts a diode only on the layers up to where it joins; a margin on
+OpenROAD's ratio does not reach those gates, and the rounds were not added
+to the flow. Diodes joined on Metal1 beside the gates, which the stricter
+deck would count, have not been tried.
