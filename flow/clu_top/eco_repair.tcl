@@ -20,11 +20,30 @@ set block [ord::get_db_block]
 # the difference: its routed estimate read -0.071 ns on the worst path and
 # the sign-off command -0.476 ns, on weak drivers whose slews grew with the
 # extracted load.
+#
+# The extraction runs in an openroad process of its own, on a copy of the
+# database: OpenRCX rewrites the wires that it extracts and drops the
+# router's patch rectangles (run T23's routed top: 99,587 patch rectangles
+# in its DEF before extract_parasitics, 26 after), so the repaired top of
+# run T25, extracted in this session, lost its minimum-area patches.
 proc eco_extract {stem} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set copy    $::env(RESULTS_DIR)/$stem.odb
   set nominal $::env(RESULTS_DIR)/$stem.spef
-  write_spef $nominal
+  set script  $::env(RESULTS_DIR)/${stem}_rcx.tcl
+  write_db $copy
+  set handle [open $script w]
+  puts $handle [list read_db $copy]
+  puts $handle [list define_process_corner -ext_model_index 0 X]
+  puts $handle [list extract_parasitics -ext_model_file $::env(RCX_RULES)]
+  puts $handle [list write_spef $nominal]
+  close $handle
+  file delete -force $nominal
+  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+  exec $openroad -no_init -threads $::env(NUM_CORES) -exit $script >& $::env(LOG_DIR)/${stem}_rcx.log
+  file delete -force $copy
+  if {![file exists $nominal]} {
+    utl::error FLW 950 "The extraction wrote no $nominal (log $::env(LOG_DIR)/${stem}_rcx.log)."
+  }
   set handle [open $nominal]
   set text [read $handle]
   close $handle

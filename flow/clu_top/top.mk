@@ -152,9 +152,12 @@ top-ir-maps:
 # eco_stage.tcl repairs a copy of the finished top (variant base) on the
 # sign-off command's parasitics and writes variant eco, which the flow's
 # final report and GDS steps then finish. It is not part of make signoff.
-# Its detailed routing pass takes in the whole routed top and writes every
-# net back without the router's minimum-area patches, so the repaired top of
-# run T19 failed sign-off's routing check on 19,795 minimum-area shapes.
+# It extracts the repaired top in its own session before writing it, and
+# OpenRCX drops the router's patch rectangles from the wires that it
+# extracts (seen on run T23's routed top: 99,587 patch rectangles before
+# extract_parasitics, 26 after), so the repaired top of run T19 failed
+# sign-off's routing check on 19,795 minimum-area shapes. The repair in the
+# route stage (eco.tcl) extracts in a process of its own for that reason.
 TOP_ECO_RESULTS = $(TOP_BUILD)/results/ihp-sg13g2/clu_top/eco
 ECO_SPEF_DIR   ?= $(abspath $(BUILD))/signoff/clu_top/parasitics
 .PHONY: top-eco
