@@ -600,3 +600,48 @@ deck counts a diode only on the layers up to where it joins; a margin on
 OpenROAD's ratio does not reach those gates, and the rounds were not added
 to the flow. Diodes joined on Metal1 beside the gates, which the stricter
 deck would count, have not been tried.
+
+Run T25, the routed rounds and the repair on the extracted wiring
+-----------------------------------------------------------------
+
+Run T25 is run T23 taken on from its clock tree (``4_cts.odb``) with commit
+9fa2669's flow, in the same checkout, on run P13's partition, 8 threads.
+Its first routed round equals run T23's, and the rounds then went on:
+
+========================================  ==========  ==========  ==========
+Routed round (estimate)                   1           2           3
+========================================  ==========  ==========  ==========
+setup (ns)                                -0.093      -0.029      +0.056
+TNS (ns)                                  -0.548      -0.029      0
+hold (ns)                                 +0.042      +0.109      +0.104
+========================================  ==========  ==========  ==========
+
+Detailed routing converged (34,862 violations at its first pass, 0 at its
+16th), two antenna rounds added 213 and 11 diodes, and the repair on the
+extracted wiring followed::
+
+    [INFO FLW-0946] Routed, before the repair: setup 0.023 ns, TNS 0.000 ns, hold -0.126 ns, slew 0, capacitance 0.
+    [INFO RSZ-0094] Found 3 endpoints with setup violations.
+    [INFO RSZ-0051] Resized 3 instances: 3 up, 0 up match, 0 down, 0 VT
+    [INFO RSZ-0046] Found 626 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 594 hold buffers.
+    [INFO FLW-0948] Repair: 629 cells new, resized or moved; 1260 nets changed.
+    [INFO FLW-0989] Nets routed again after the repair: 1260.
+    [INFO FLW-0946] Routed again after the repair: setup 0.032 ns, TNS 0.000 ns, hold 0.038 ns, slew 0, capacitance 0.
+
+The router took the 1,260 nets from 10,476 violations to none in eight
+passes, and one antenna round added 32 diodes (route stage 73 minutes in
+all). On the extraction with the sign-off command's spread, setup met
+before the repair and the repair's work was hold, on the 626 endpoints
+under 0.05 ns.
+
+The finished top had lost the router's patch rectangles: its DEF holds 26
+``RECT`` shapes, against 98,899 in run T20's. In a session of its own,
+``extract_parasitics`` on run T23's routed database took its DEF from
+99,587 ``RECT`` shapes to 26, so OpenRCX rewrites the wires that it
+extracts without their patches; this is also why the repair stage on the
+finished top (``make top-eco``) lost run T19's patches. Run T25 was not
+signed off. From commit 829b4a5, ``eco_repair.tcl`` extracts in an
+openroad process of its own on a copy of the database, which gave the
+same figures on run T23's routed database (setup -0.476 ns, TNS -1.782 ns,
+hold -0.130 ns).
