@@ -645,3 +645,57 @@ signed off. From commit 829b4a5, ``eco_repair.tcl`` extracts in an
 openroad process of its own on a copy of the database, which gave the
 same figures on run T23's routed database (setup -0.476 ns, TNS -1.782 ns,
 hold -0.130 ns).
+
+Run T24, make signoff from a clean checkout
+-------------------------------------------
+
+``make signoff NUM_CORES=8`` ran from an empty build folder in a clean
+checkout of commit 9fa2669, brought to commit 829b4a5 during the top's
+first detailed routing pass, before the routing stage read the repair's
+scripts. The two commits differ in ``eco_repair.tcl`` (the extraction in a
+process of its own), in ``FLOW_VARIANT``'s default in the top's
+``config.mk`` (which changes no stage of a build from an empty folder), in
+a comment of ``top.mk`` and in the records. Its partition, run P14, ends
+``SIGNOFF PASS clu_part: 29 passed`` with views byte-equal to run P13's.
+Its top repeats run T25 pass for pass up to the repair (the same routed
+rounds, the same 34,862 to 0 violations of the first detailed routing, the
+same 629 cells and 1,260 nets changed), and then keeps its patches
+(100,012 ``RECT`` shapes in its DEF)::
+
+    [INFO FLW-0995] Repair round 1, routed afresh: setup -0.093 ns, TNS -0.548 ns, hold 0.042 ns.
+    [INFO FLW-0995] Repair round 2, routed afresh: setup -0.029 ns, TNS -0.029 ns, hold 0.109 ns.
+    [INFO FLW-0995] Repair round 3, routed afresh: setup 0.056 ns, TNS 0.000 ns, hold 0.104 ns.
+    [INFO FLW-0946] Routed, before the repair: setup 0.023 ns, TNS 0.000 ns, hold -0.126 ns, slew 0, capacitance 0.
+    [INFO FLW-0948] Repair: 629 cells new, resized or moved; 1260 nets changed.
+    [INFO FLW-0989] Nets routed again after the repair: 1260.
+    [INFO FLW-0946] Routed again after the repair: setup 0.042 ns, TNS 0.000 ns, hold 0.039 ns, slew 0, capacitance 0.
+
+The router took the changed nets from 10,334 violations to none in seven
+passes, and one antenna round added 31 diodes; the route stage took 70
+minutes. The top's sign-off run in ``make signoff`` passed 29 checks and
+failed one::
+
+    FAIL  record       18 of 19 items passed, 0 s
+            fail excepted_endpoints: 456, recorded as 452 (within 0.02)
+    SIGNOFF FAIL clu_top (not signed off): 29 passed; failed: record; not applicable: lock, frozen, rebuilt, faults
+
+The record (``runs/signoff.csv``) held run T20's figures. The extra
+endpoints were read from sign-off's own layout of both runs with the func
+constraints: the paths from ``rst_n`` end at 4 pins in run T20 and at 5 in
+run T24, the fifth being ``ANTENNA_165/A``, the input of a diode that the
+antenna rounds put on the ``rst_n`` net. A diode's input has no timing arc,
+so it counts as an endpoint of the exceptions on ``rst_n``
+(``clu_top_async.sdc``, the bound and the hold false path, in two modes);
+no exception changed. ``signoff run signoff/clu_top.toml --record`` on run
+T24 then wrote its figures to the record.
+
+========================================  ===================  ===================
+Figure (sign-off)                         T20                  T24
+========================================  ===================  ===================
+setup, slow (ns)                          +0.041               +0.042
+hold, slow and fast (ns)                  +0.004, +0.003       +0.054, +0.039
+power, full-load window, typical (mW)     431.9                432.0
+static drop VDD, VDDP, VSS (%)            0.721, 0.114, 0.382  0.724, 0.114, 0.384
+port skew, clk, slow (ns)                 0.111                0.253
+excepted endpoints                        452                  456
+========================================  ===================  ===================
