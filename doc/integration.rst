@@ -20,8 +20,8 @@ Piemontite-CLU specification, section 7.
 
 The partition's figures come from run P10, whose layout is that of runs P9,
 P11 and P12 and whose whole sign-off run ends ``SIGNOFF PASS``. The top's
-figures come from run T20, the routed top (variant ``base``) whose whole
-sign-off run ends ``SIGNOFF PASS``, as does its release run. The views are
+figures come from run T24, the routed top (variant ``base``) of ``make
+signoff`` from a clean checkout, whose sign-off run ends ``SIGNOFF PASS``. The views are
 built by ``make handoff`` from the final database of each level, with the
 sign-off parasitics of both levels (section 7).
 
@@ -34,7 +34,7 @@ sign-off parasitics of both levels (section 7).
 The top is a rectangle of 4,717.68 by 2,785.62 um (13.14 mm2), with its
 origin at the lower left corner. The spine runs the full width between
 y = 1,092.42 and 1,689.66 um (158 rows, 597.24 um). The partitions take the
-corners, each with its pin edge on the spine. Their placement in run T20 is
+corners, each with its pin edge on the spine. Their placement in run T24 is
 given in the following table.
 
 ==========  ===========  ==============================  ===================  ==================================
@@ -50,7 +50,7 @@ u_part3     MX           2,373.60, 26.46 to 4,687.68,    north, y = 1,092.42  3,
                          1,092.42
 ==========  ===========  ==============================  ===================  ==================================
 
-The abstract ``clu_top.lef`` of run T20 is class BLOCK with 644 signal pins
+The abstract ``clu_top.lef`` of run T24 is class BLOCK with 644 signal pins
 and the three supply pins of section 3. Its obstructions cover the whole
 outline on every layer from Metal1 to TopMetal2, so no wire of the parent
 may cross the block.
@@ -63,7 +63,7 @@ the test controls are on the west edge on Metal3, the link outputs on the
 east edge on Metal3, and the APB and board pins on the south edge on Metal2,
 within 200 um of the centre line (x = 2,358.84 um). Pin positions are the
 centres of the pin shapes along their edge, as written by ``make handoff``
-into the pin map of run T20. They are given in the following table.
+into the pin map of run T24. They are given in the following table.
 
 =============  =====  =====  ======  ============================
 Port group     Pins   Edge   Layer   Position along the edge (um)
@@ -134,7 +134,7 @@ Each supply enters the top at six TopMetal2 taps, three on the north edge
 bus and three on the south one, at x = 786, 2,358 and 3,932 um. The taps are
 the supply pins of the abstract, and the top's sign-off run feeds its static
 drop analysis at the same points. They are given in the following table
-(run T20).
+(run T24).
 
 ======  ============================  ============================  ============
 Supply  Tap centre, south (y, um)     Tap centre, north (y, um)     Tap size (um)
@@ -152,10 +152,10 @@ the rail is good through ``vddp_good`` (section 5).
 
 The currents in the following table are the power of the workload's
 full-load window (27,920 to 30,052 ns) at the typical corner, from the top's
-whole sign-off run on run T20, divided by 1.20 V. That run counts each
+whole sign-off run on run T24, divided by 1.20 V. That run counts each
 partition at the 81.84 mW (68.2 mA) of the partition's own sign-off run
 (run P10), so the 327.4 mW drawn from VDDP is four times that figure, and
-the top's own 104.5 mW is drawn from VDD. The mean per tap assumes that the
+the top's own 104.7 mW is drawn from VDD. The mean per tap assumes that the
 six taps of a supply share its current evenly, which no analysis has
 checked. The sizing load is 1.25 times full load, the load at which the
 specification's drop limit of 2% applies.
@@ -164,9 +164,9 @@ specification's drop limit of 2% applies.
 Supply  Power (mW)      Current (mA)  Mean per tap    At the sizing load
                                       (mA)            (mA)
 ======  ==============  ============  ==============  ====================
-VDD     104.5           87.1          14.5            108.9
+VDD     104.7           87.2          14.5            109.0
 VDDP    327.4           272.8         45.5            341.0
-VSS     431.9           359.9         60.0            449.9
+VSS     432.0           360.0         60.0            450.0
 ======  ==============  ============  ==============  ====================
 
 3.3 Static drop
@@ -180,17 +180,19 @@ specification's shares of its 1.6% at full load.
 ====================  =====================  ========  ==========================
 Supply and level      Worst drop             Limit     Run
 ====================  =====================  ========  ==========================
-VDD, top              0.721% (8.65 mV)       1.0%      T20
-VDDP, top             0.114% (1.36 mV)       1.0%      T20
-VSS, top              0.382% (4.58 mV)       1.0%      T20
+VDD, top              0.724% (8.68 mV)       1.0%      T24
+VDDP, top             0.114% (1.36 mV)       1.0%      T24
+VSS, top              0.384% (4.61 mV)       1.0%      T24
 VDD, inside the       0.264% (3.17 mV)       0.6%      P10
 partition
 VSS, inside the       0.281% (3.37 mV)       0.6%      P10
 partition
 ====================  =====================  ========  ==========================
 
-The worst VDD and VSS drops of the top lie at clock buffers in the spine, and
-the worst VDDP drop lies at ``u_part3``.
+The worst VDD drop of the top lies at a clock buffer in the spine
+(``clkbuf_leaf_52_u_event_ctrl/credit_clk[2]``), the worst VSS drop at an
+antenna diode in the spine (``ANTENNA_56``) and the worst VDDP drop at
+``u_part3``.
 
 4 Timing views and modes
 ========================
@@ -233,7 +235,7 @@ clu_part   clk    1.159 to 1.726      0.752 to 1.127      0.532 to 0.802
 
 The partition's views were written from run P10's sign-off parasitics. Their
 mean clock-to-output is 2.257, 1.448 and 0.998 ns at slow, typical and fast.
-The top's views of run T20 do not hold register insertion delays, since the
+The top's views of run T24 do not hold register insertion delays, since the
 top's clock ports drive its own trees. The clock figures of the top's
 sign-off run are given in the following table, as the mean
 clock arrival at the top's registers and the port skew in the functional
@@ -243,15 +245,15 @@ functional SDC on each clock port.
 =====  ============  ==========  ==========  ==========  ========  ======
 Clock  Figure        slow (ns)   typ (ns)    fast (ns)   Limit     Run
 =====  ============  ==========  ==========  ==========  ========  ======
-clk    mean arrival  4.012       2.548       1.746                 T20
-clk    port skew     0.111       0.035       0.046       0.5 ns    T20
-pclk   mean arrival  1.080       0.686       0.469                 T20
-pclk   port skew     0.008       0.006       0.004       1.0 ns    T20
+clk    mean arrival  3.987       2.531       1.736                 T24
+clk    port skew     0.253       0.146       0.095       0.5 ns    T24
+pclk   mean arrival  1.052       0.669       0.450                 T24
+pclk   port skew     0.005       0.004       0.004       1.0 ns    T24
 =====  ============  ==========  ==========  ==========  ========  ======
 
-The top's tree reaches 10,109 clock pins, and its worst clock slew is 108 ps
-at typical against a limit of 150 ps (run T20). In shift, the port skew of
-``clk`` is 0.136 ns at slow against 1.2 ns.
+The top's tree reaches 10,109 clock pins, and its worst clock slew is 85 ps
+at typical against a limit of 150 ps (run T24). In shift, the port skew of
+``clk`` is 0.253 ns at slow against 1.2 ns.
 
 4.2 Modes
 ---------

@@ -418,8 +418,8 @@ Figure                               Value                                 Run
 ===================================  ====================================  ==============
 partition power, full-load window    81.8 mW                               P10, sign-off
 partition drop, VDD and VSS          0.264% (3.17 mV), 0.281% (3.37 mV)    P10, sign-off
-whole design power, typical          431.9 mW                              T20, sign-off
-top drop on VDD, VDDP, VSS           0.721%, 0.114%, 0.382%                T20, sign-off
+whole design power, typical          432.0 mW                              T24, sign-off
+top drop on VDD, VDDP, VSS           0.724%, 0.114%, 0.384%                T24, sign-off
 ===================================  ====================================  ==============
 
 8 Floorplan
@@ -488,8 +488,8 @@ the centre line.
 
 The routing of the top stops at TopMetal1, with Metal1 to Metal5 blocked over
 each partition but for a 2 um strip along its pin edge. TopMetal2 carries
-only supplies. The top's cells take 1.287 mm2, 45.7% of the spine's 2.818 mm2
-(run T20).
+only supplies. The top's cells take 1.305 mm2, 46.3% of the spine's 2.818 mm2
+(run T24).
 
 8.3 Partition
 -------------
@@ -545,25 +545,25 @@ dummy loads, ties, diodes and fill.
 
 The placed standard cells of the whole design are given in the following table.
 A whole-design figure is four times the partition's final database of run
-P10 plus the top's final database of run T20 (variant base), counted by
+P10 plus the top's final database of run T24 (variant base), counted by
 ``scripts/cell_classes.py``.
 
 =============================  ============  =========  ==========
-Cell class                     Partition     Top T20    Whole
+Cell class                     Partition     Top T24    Whole
                                P10
 =============================  ============  =========  ==========
 logic cells                    57,309        37,276     266,512
 of which registers             5,583         10,105     32,437
 of which clock gates           0             62         62
-buffers                        6,037         14,709     38,857
-of which clock tree            1,096         2,152      6,536
-hold cells                     105           2,399      2,819
-clock tree dummy loads         393           655        2,227
+buffers                        6,037         14,744     38,892
+of which clock tree            1,096         2,177      6,561
+hold cells                     105           3,484      3,904
+clock tree dummy loads         393           654        2,226
 tie cells                      6,491         8,556      34,520
-antenna diodes                 219           1,634      2,510
-fill                           89,307        142,682    499,910
-all placed standard cells      159,861       207,911    847,355
-all but fill                   70,554        65,229     347,445
+antenna diodes                 219           1,542      2,418
+fill                           89,307        142,112    499,340
+all placed standard cells      159,861       208,368    847,812
+all but fill                   70,554        66,256     348,472
 =============================  ============  =========  ==========
 
 The design thus holds 266,512 logic cells against the estimate of about
@@ -606,14 +606,14 @@ partition insertion delay                       1.871 ns                        
 partition skew                                  0.199 ns                         P10, sign-off
 macro clock lead over the registers             0.480 to 0.504 ns                P6
 partition view, clock pin to registers          1.167 to 1.745 ns, taken 1.456   T3 (P6 views)
-top tree buffers, dummy loads, clock gates      2,152, 655, 62                   T20
-top hold cells                                  2,399                            T20
-top insertion delay, mean at its registers      4.012 ns                         T20, sign-off
-top skew                                        0.389 ns                         T20, sign-off
-port register skew, at most 0.5 ns              0.111 ns on 585 port registers   T20, sign-off
+top tree buffers, dummy loads, clock gates      2,177, 654, 62                   T24
+top hold cells                                  3,484                            T24
+top insertion delay, mean at its registers      3.987 ns                         T24, sign-off
+top skew                                        0.586 ns                         T24, sign-off
+port register skew, at most 0.5 ns              0.253 ns on 586 port registers   T24, sign-off
 ==============================================  ===============================  ================
 
-The buffer counts are taken from the final databases of runs P10 and T20 by
+The buffer counts are taken from the final databases of runs P10 and T24 by
 ``scripts/cell_classes.py``.
 
 9.2 Test

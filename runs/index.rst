@@ -31,6 +31,8 @@ P10    sign-off, PASS          names             +0.086      0          +0.014  
 P11    sign-off, PASS          names             +0.086      0          +0.014     0          0       make signoff, clean       part_signoff
 P12    sign-off, PASS          names             +0.086      0          +0.014     0          0       make signoff, clean       top_closure
 P13    sign-off, PASS          names             +0.086      0          +0.014     0          0       make signoff, clean       top_closure
+P14    sign-off, PASS          names             +0.086      0          +0.014     0          0       make signoff, clean       top_closure
+P16    sign-off, PASS          names             +0.086      0          +0.014     0          0       make signoff, clean       top_closure
 =====  ======================  ================  ==========  =========  =========  =========  ======  ========================  ====================
 
 The top's runs are given in the following table.
@@ -61,6 +63,8 @@ T20    GDS, sign-off           signed-off P11    +0.041 (s)    0          +0.003
 T21    GDS, sign-off           signed-off P12    -0.071 (s)    -0.235     -0.002     0           0       0.12 ns on the tree too   top_closure
 T22    global route, stop      signed-off P13    -0.587 (g)    -1.105     +0.113     0           -       T20's flow, not repeated  top_closure
 T23    GDS, sign-off, stop     signed-off P13    -0.476 (s)    -1.782     -0.110     0           0       sorted by name            top_closure
+T24    GDS, sign-off           signed-off P14    +0.042 (s)    0          +0.039     0           0       make signoff, clean       top_closure
+T25    detailed route          signed-off P13    +0.032 (e)    0          +0.038     0           0       lost patches, unsigned    top_closure
 =====  ======================  ================  ============  =========  =========  ==========  ======  ========================  ==================
 
 Run T4 was stopped during the router's overflow-removal passes (21 of 30)
@@ -83,6 +87,10 @@ Runs T9 to T11 share one placement and tree; T10 and T11 differ only in
 where the antenna diodes go. T10's DRC figure is the detailed router's count
 after its seventh pass, when the run was stopped. Run T12 was rebuilt from
 an empty folder (variant ``base``).
+A figure marked (e) is the repair stage's own extraction of the routed top
+with the sign-off command's capacitance scale at each corner (run T25, whose
+patches were lost, was not signed off). Partition run P15 does not exist:
+run T25 took run P13's partition.
 Run T16's build folder was lost with its machine before its sign-off run,
 and runs P9 and T17 built both levels again from an empty folder (record
 top_closure).
