@@ -289,7 +289,7 @@ drivers, loads and the pclk to clk handshake bounds), ``clu_top_ports.sdc``
 The view runs report the worst functional slack of each level on the
 parasitics that they read, without the input drivers and with the clocks'
 source latency at 0. The figures of the partition's view runs of run P10,
-and of the top's view runs of run T20, each on its level's sign-off
+and of the top's view runs of run T24, each on its level's sign-off
 parasitics, are given in the following table beside the sign-off figures of
 the same layout, worst of all modes.
 
@@ -300,9 +300,9 @@ Level      Corner  View setup   View hold    Sign-off setup   Sign-off hold    R
 clu_part   slow    +0.19        +0.05        +0.086           +0.048           P10
 clu_part   typ     +1.75        +0.03        +1.700           +0.028           P10
 clu_part   fast    +2.62        +0.01        +2.594           +0.014           P10
-clu_top    slow    +0.04        +0.08        +0.041           +0.004           T20
-clu_top    typ     +1.90        +0.05        +1.901           +0.028           T20
-clu_top    fast    +2.92        +0.00        +2.928           +0.003           T20
+clu_top    slow    +0.04        +0.13        +0.042           +0.054           T24
+clu_top    typ     +2.00        +0.08        +2.004           +0.062           T24
+clu_top    fast    +2.99        +0.04        +2.941           +0.039           T24
 =========  ======  ===========  ===========  ===============  ===============  ======
 
 The views' hold at slow and typical reads above sign-off's. The view runs
@@ -382,7 +382,7 @@ Twenty mux-D scan chains run from ``scan_in[i]`` to ``scan_out[i]`` while
 ``pclk``. In test mode the partition clock gates pass the clock, the clamps
 pass the partition outputs and each partition's reset is taken from the
 ``rst_n`` pin. The chains were counted from the databases of runs P10 and
-T20 by ``make handoff``, which follows each chain from its scan input
+T24 by ``make handoff``, which follows each chain from its scan input
 through buffers, delay cells and clamps to its scan output. Every chain
 keeps its polarity. The chains are given in the following table.
 
@@ -473,12 +473,12 @@ the database escapes and the sign-off SPEF does not. The top's timing views
 are therefore taken from the layout that the sign-off command exports beside
 its parasitics (``HANDOFF_TOP_VIEW_DB``), whose net names the SPEF matches,
 while its abstract, netlists, layout and scan chains still come from the
-flow's database. On run P10's partition and run T20's top, from an empty
-hand-off folder, ``make handoff`` annotates every loaded net of both levels
+flow's database. In run T24's clean checkout, on its partition (run P14,
+equal to P10) and its top, from an empty hand-off folder, ``make handoff`` annotates every loaded net of both levels
 from the sign-off SPEF at all three corners and ends ``HANDOFF PASS`` for
-each, with 644 signal pins in the top's abstract, Liberty and pin map, 63,599
+each, with 644 signal pins in the top's abstract, Liberty and pin map, 64,719
 nets in each top SPEF, 312 clock-to-output arcs in each top view, and a mean
-clock-to-output of 2.081, 3.057 and 4.816 ns at fast, typical and slow. The
+clock-to-output of 2.068, 3.042 and 4.797 ns at fast, typical and slow. The
 figures of sections 2, 4.3 and 6 come from this run.
 
 8 Open items
@@ -499,23 +499,25 @@ partition edge          (``make antenna-strict``) reports 6 gates over the ratio
                         of both levels with no diode joined up to Metal2, and 5
                         gates in the spine at 200.4 to 203.5. The partition's
                         layout alone passes it.
-repaired top            the top repaired on sign-off's parasitics (variant          T19 (variant eco)
-                        ``eco``) meets hold, but its routing pass writes every net
-                        back without the router's minimum-area patches, and it
-                        failed sign-off's routing check on 19,795 minimum-area
-                        shapes. It is not used, and every figure of this
-                        document is of variant ``base``.
-top DRC rules           the top ran the kit's main rules only (590 rules), and the  T20 and P10 sign-off
+repaired top            the separate repair of the finished top (variant ``eco``,   T19 (variant eco)
+                        ``make top-eco``) extracts in its own session, and
+                        OpenRCX drops the router's patch rectangles from the
+                        wires that it extracts, so it failed sign-off's routing
+                        check on 19,795 minimum-area shapes. It is not used; the
+                        repair in the routing stage of variant ``base``
+                        extracts in a process of its own.
+top DRC rules           the top ran the kit's main rules only (590 rules), and the  T24 and P10 sign-off
                         extra rules ran on the partition's layout alone (862
                         rules)
 fitted parasitics       the flow's layer parasitics were fitted to run T7's         T7
                         extraction at the slow corner, and the fast corner uses
-                        the same values
-partition drop          the partition's drop was taken with ideal supplies at its   P10 and T20 sign-off
+                        the same values until the repair on the extracted
+                        wiring, which scales each corner as sign-off does
+partition drop          the partition's drop was taken with ideal supplies at its   P10 and T24 sign-off
 under the straps        own straps and not under the top's TopMetal2 straps, which
                         take the bus feed from 12 of the four partitions' 184 VSS
                         straps
-tests                   mutant survivors, 4 of 30 and 1 of 20 control in the top,   T20 and P10 sign-off
+tests                   mutant survivors, 4 of 30 and 1 of 20 control in the top,   T24 and P10 sign-off
                         3 of 30 and 3 of 20 control in the partition
 UPF (hand-off)          the UPF names 380 clamps by their RTL hierarchy, while the  T20 final netlist
                         final netlist is flat and holds 360, since the flow
