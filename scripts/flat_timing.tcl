@@ -30,6 +30,8 @@ set part_netlist [setting FLAT_PART_NETLIST]
 set sdc         [setting FLAT_SDC constraints/clu_top_$mode.sdc]
 set parasitics  [setting FLAT_PARASITICS spef]
 set partitions  {u_part0 u_part1 u_part2 u_part3}
+# Kept apart, since the sum_only SDC sets a variable of its own named partitions
+set flat_partitions $partitions
 
 # ------------------------------------------------------------
 # Libraries of the corner
@@ -202,9 +204,30 @@ read_sdc $sdc
 # measures as it is read. Read once, with ideal clocks, it put every port's
 # delay at time 0 and hold on port paths read about one clock latency short
 # (-2.3 ns at fast), so the SDC is read again over propagated clocks.
+#
+# The budgets are set against the mean arrival at the top's own registers,
+# as the top's sign-off run and its timing views set them, with the
+# partitions as blocks. In this flat netlist the SDC's measure would take
+# the partitions' registers in too, which lie later on their own trees: in
+# run T24 the reference of cluster_ready moved to a register inside u_part2
+# at 4.490 ns, against the top's mean of 3.987 ns at slow, and the port
+# path read 0.5 ns short. The measure is therefore given the top's
+# registers alone while the SDC is read over propagated clocks.
 if {$parasitics ne "none"} {
   set_propagated_clock [all_clocks]
+  rename ::sta::all_registers ::sta::flat_all_registers
+  proc ::sta::all_registers {args} {
+    set found [::sta::flat_all_registers {*}$args]
+    if {"-clock_pins" ni $args} { return $found }
+    set kept {}
+    foreach pin $found {
+      if {[lindex [split [get_full_name $pin] /] 0] ni $::flat_partitions} { lappend kept $pin }
+    }
+    return $kept
+  }
   read_sdc $sdc
+  rename ::sta::all_registers {}
+  rename ::sta::flat_all_registers ::sta::all_registers
   set_propagated_clock [all_clocks]
 }
 
