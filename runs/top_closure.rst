@@ -699,3 +699,40 @@ static drop VDD, VDDP, VSS (%)            0.721, 0.114, 0.382  0.724, 0.114, 0.3
 port skew, clk, slow (ns)                 0.111                0.253
 excepted endpoints                        452                  456
 ========================================  ===================  ===================
+
+Run T24, own checks
+-------------------
+
+``make signoff`` went on with the own checks on run T24's netlists and
+layouts (its partition is run P14):
+
+* ``make scan-sim``: the partition's 4 chains and the top's 20 chains
+  (32,427 scan flops, 6,762 shift cycles at 40 ns) shift every bit as
+  shifted in (``SCAN PASS`` at both levels).
+* ``make clamp-check``: 90 of 95 output bits of each partition clamped, 5
+  unloaded (``credit_index``), each enable on the always-on register
+  (``CLAMPS PASS``).
+* ``make fourstate``: no top output unknown with every partition output
+  unknown, rail loss and power-up sequences as specified (``FOURSTATE
+  PASS``).
+* ``make ring-select-proof``: proved, and the cut pair fails as it should.
+* ``make flat-timing``: ``FAIL`` at slow in the functional and sum-only
+  modes, setup -0.032 ns (TNS -0.070 ns) on ``cluster_ready`` to
+  ``u_cluster_tx/skid_data[60]``; hold and every path across the partition
+  pins pass (setup through partition outputs +0.446 ns, through inputs
+  +1.072 ns). The port budget's reference pin in the flat netlist was
+  ``u_part2/u_ctrl.merged_mode_x[23]``, a register inside a partition,
+  clocked at 4.490 ns, where the top's sign-off run, with the partitions
+  as blocks, refers the same budget to the mean of the top's own registers
+  (3.987 ns). The path carries the 0.651 ns hold cell ``hold24072`` that
+  the repair on the extracted wiring put on the port, so the budget's
+  0.5 ns shift decided it. ``flat_timing.tcl`` now gives the SDC's measure
+  the top's registers alone (commit e4bdb88); on run T24 it then reads
+  setup +0.042 ns at slow, as sign-off does, and hold +0.014 ns at fast
+  (a partition's own hold, as in run P10), and passes in every mode and
+  corner, while the input with the partition's parasitics cut to one net
+  still fails as it should.
+* ``make antenna-strict``: ``ANTENNA FAIL: 115 items``, 23 gates over the
+  ratio of 200, the worst at 236.3 at x = 3,410 um, y = 1,143 um, on
+  ``u_part3``'s pin edge, as the worst gate of run T20 (230.7). Run T20
+  had 6 gates; the pending row ``antenna_strict`` gives run T24's figure.
