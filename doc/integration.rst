@@ -492,13 +492,13 @@ were built (section 7).
 ======================  ==========================================================  ======================
 Item                    State                                                       Run
 ======================  ==========================================================  ======================
-antennas across the     the stricter antenna deck on the top's merged layout        T20 own check
-partition edge          (``make antenna-strict``) reports 6 gates over the ratio
-                        of 200: the hold buffer on partition input
-                        ``merged_x[11]`` inside ``u_part3`` at 230.7, on Metal2
-                        of both levels with no diode joined up to Metal2, and 5
-                        gates in the spine at 200.4 to 203.5. The partition's
-                        layout alone passes it.
+antennas across the     the stricter antenna deck on the top's merged layout        T24 own check
+partition edge          (``make antenna-strict``) reports 23 gates over the ratio
+                        of 200, the worst at 236.3 on ``u_part3``'s pin edge, a
+                        partition input gate whose Metal2 adds up over both
+                        levels with no diode joined up to Metal2 (run T20: 6
+                        gates, the worst at 230.7 on the same edge). The
+                        partition's layout alone passes it.
 repaired top            the separate repair of the finished top (variant ``eco``,   T19 (variant eco)
                         ``make top-eco``) extracts in its own session, and
                         OpenRCX drops the router's patch rectangles from the
@@ -519,7 +519,7 @@ under the straps        own straps and not under the top's TopMetal2 straps, whi
                         straps
 tests                   mutant survivors, 4 of 30 and 1 of 20 control in the top,   T24 and P10 sign-off
                         3 of 30 and 3 of 20 control in the partition
-UPF (hand-off)          the UPF names 380 clamps by their RTL hierarchy, while the  T20 final netlist
+UPF (hand-off)          the UPF names 380 clamps by their RTL hierarchy, while the  T24 final netlist
                         final netlist is flat and holds 360, since the flow
                         removed the 20 unloaded ``credit_index`` clamps. No tool
                         has read the UPF, and the sign-off command does not judge
