@@ -736,3 +736,24 @@ layouts (its partition is run P14):
   ratio of 200, the worst at 236.3 at x = 3,410 um, y = 1,143 um, on
   ``u_part3``'s pin edge, as the worst gate of run T20 (230.7). Run T20
   had 6 gates; the pending row ``antenna_strict`` gives run T24's figure.
+
+Run T26, make signoff from a clean checkout, SIGNOFF PASS
+---------------------------------------------------------
+
+``make signoff NUM_CORES=8`` ran from an empty build folder in a clean
+checkout of commit 829b4a5. It was brought to commit 1729ac1 during its
+partition's flow, for run T24's record (``runs/signoff.csv``), which only
+the sign-off runs read, and to commit e4bdb88 before its own checks, for
+the flat-timing fix. Neither commit changes an input of the flow. Its
+partition, run P16, and its top, run T26, end::
+
+    SIGNOFF PASS clu_part: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS clu_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The top's final netlist and DEF and the partition's final netlist are
+byte-equal to run T24's, so its figures are run T24's: setup +0.042 ns,
+hold +0.039 ns, power 432.0 mW, record matched (456 excepted endpoints).
+So one ``make signoff`` from a clean checkout rebuilds both levels to
+``SIGNOFF PASS``, and the pending row ``make_signoff_top`` is removed. Its
+own checks were still running when this record was written; on the same
+netlists, run T24's pass but the stricter antenna deck.
