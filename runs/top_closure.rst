@@ -757,3 +757,12 @@ So one ``make signoff`` from a clean checkout rebuilds both levels to
 ``SIGNOFF PASS``, and the pending row ``make_signoff_top`` is removed. Its
 own checks were still running when this record was written; on the same
 netlists, run T24's pass but the stricter antenna deck.
+
+The release runs followed in run T26's checkout at commit e4bdb88, each
+with its own output folder, on runs P16 and T26::
+
+    signoff run signoff/clu_part.toml --release -j 6
+    SIGNOFF PASS clu_part: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+    signoff run signoff/clu_top.toml --release -j 6
+    SIGNOFF PASS clu_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
