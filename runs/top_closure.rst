@@ -755,8 +755,11 @@ byte-equal to run T24's, so its figures are run T24's: setup +0.042 ns,
 hold +0.039 ns, power 432.0 mW, record matched (456 excepted endpoints).
 So one ``make signoff`` from a clean checkout rebuilds both levels to
 ``SIGNOFF PASS``, and the pending row ``make_signoff_top`` is removed. Its
-own checks were still running when this record was written; on the same
-netlists, run T24's pass but the stricter antenna deck.
+own checks then ran in the same ``make signoff``: scan shift (``SCAN
+PASS`` at both levels), ``CLAMPS PASS``, ``FOURSTATE PASS``, flat timing
+passing in every mode and corner (setup +0.042 ns, hold +0.014 ns, the
+cut-parasitics input failing as it should), the ring proof proved, and
+``ANTENNA FAIL: 115 items`` from the stricter antenna deck, as run T24.
 
 The release runs followed in run T26's checkout at commit e4bdb88, each
 with its own output folder, on runs P16 and T26::
