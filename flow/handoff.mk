@@ -72,12 +72,15 @@ $(HANDOFF_DIR)/$(1)/$(1).gds: $$(HANDOFF_GDS_$(1))
 	cp $$< $$@
 
 $(HANDOFF_DIR)/$(1)/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1)_pg.v &: \
-		$$(HANDOFF_DB_$(1)) flow/handoff/abstract.tcl
+		$$(HANDOFF_DB_$(1)) flow/handoff/abstract.tcl scripts/antenna_lef.py
 	mkdir -p $(HANDOFF_DIR)/$(1)/logs
 	HANDOFF_DB=$$< HANDOFF_NAME=$(1) HANDOFF_LEF=$(HANDOFF_DIR)/$(1)/$(1).lef \
 	HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v HANDOFF_NETLIST_PG=$(HANDOFF_DIR)/$(1)/$(1)_pg.v \
 	  $(HANDOFF_OPENROAD) flow/handoff/abstract.tcl > $(HANDOFF_DIR)/$(1)/logs/abstract.log 2>&1 \
 	  || { tail -20 $(HANDOFF_DIR)/$(1)/logs/abstract.log; exit 1; }
+	openroad -python -exit scripts/antenna_lef.py --db $$< --lef $(HANDOFF_DIR)/$(1)/$(1).lef \
+	  > $(HANDOFF_DIR)/$(1)/logs/antenna_lef.log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/$(1)/logs/antenna_lef.log; rm -f $(HANDOFF_DIR)/$(1)/$(1).lef; exit 1; }
 
 $(HANDOFF_DIR)/$(1)/pin_map.txt: $(HANDOFF_DIR)/$(1)/$(1).lef flow/handoff/pin_map.py
 	$(PYTHON) flow/handoff/pin_map.py $$< --out $$@ > /dev/null

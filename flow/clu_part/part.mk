@@ -62,7 +62,10 @@ part-final: part-route
 
 # Each Liberty view is written in a session with only its corner loaded, on the
 # parasitics that sign-off extracted from the final layout, so a whole sign-off
-# run comes first.
+# run comes first. The abstract then gets its pins' antenna values from the
+# layout (scripts/antenna_lef.py), which write_abstract_lef leaves out, and
+# clu_part_antenna.json summarises each port's wire inside the partition by
+# layer, for the top's reckoning of the stricter antenna deck.
 PART_FINAL_VARIANT ?= base
 PART_FINAL_RESULTS := $(PART_WORK)/results/ihp-sg13g2/clu_part/$(PART_FINAL_VARIANT)
 PART_VIEWS         := $(PART_WORK)/views
@@ -77,6 +80,9 @@ part-views:
 		$(PART_ORFS) run RUN_SCRIPT=$(abspath flow/clu_part/views.tcl) RUN_LOG_NAME_STEM=views_$(corner) \
 			CORNERS=$(corner) PART_ODB=$(PART_FINAL_RESULTS)/6_final.odb PART_VIEW_DIR=$(PART_VIEWS) \
 			PART_SPEF=$(abspath $(PART_SPEF_DIR))/$(PART_SPEF_$(corner)).spef &&) true
+	openroad -python -exit scripts/antenna_lef.py --db $(PART_FINAL_RESULTS)/6_final.odb --lef $(PART_VIEWS)/clu_part.lef
+	openroad -python -exit scripts/strict_antenna.py --db $(PART_FINAL_RESULTS)/6_final.odb --summary \
+		--out $(PART_VIEWS)/clu_part_antenna.json
 	cp $(PART_FINAL_RESULTS)/6_final.gds $(PART_VIEWS)/clu_part.gds
 
 # ------------------------------------------------------------

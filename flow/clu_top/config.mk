@@ -177,6 +177,16 @@ export ECO_C_FAST              = 0.88
 export ECO_SETUP_MARGIN        = 0.05
 export ECO_HOLD_MARGIN         = 0.05
 
+# Diodes for the kit's stricter antenna deck (strict_diodes.tcl): each gate
+# whose ratio, reckoned as that deck counts it by scripts/strict_antenna.py,
+# reaches 180 gets a diode beside it. The reckoning reads 0 to 3% under the
+# deck on run T24's flagged gates (it leaves out vias, patches and the
+# cells' own Metal1), so 180 leaves room. The partition's ports are reckoned
+# with the summary that its views carry, when there is one.
+export STRICT_ANTENNA_RATIO    = 180
+export STRICT_ANTENNA_ROUNDS   = 3
+export STRICT_ANTENNA_BLOCKS   = $(if $(wildcard $(TOP_PART_VIEWS)/clu_part_antenna.json),clu_part=$(TOP_PART_VIEWS)/clu_part_antenna.json)
+
 # Plain fill only, since decap cells break M1.b on this kit
 export FILL_CELLS              = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
@@ -194,4 +204,5 @@ $(TOP_STAGE_RESULTS)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLA
 $(TOP_STAGE_RESULTS)/4_1_cts.odb: $(POST_CTS_TCL) $(TOP_FLOW)/clock_moves.tcl
 $(TOP_STAGE_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) $(FASTROUTE_TCL) \
   $(TOP_FLOW)/net_names.tcl $(TOP_FLOW)/clock_moves.tcl $(TOP_FLOW)/clamp_hold.tcl
-$(TOP_STAGE_RESULTS)/5_2_route.odb: $(POST_DETAIL_ROUTE_TCL) $(TOP_FLOW)/eco_repair.tcl $(TOP_FLOW)/clamp_hold.tcl
+$(TOP_STAGE_RESULTS)/5_2_route.odb: $(POST_DETAIL_ROUTE_TCL) $(TOP_FLOW)/eco_repair.tcl $(TOP_FLOW)/clamp_hold.tcl \
+  $(TOP_FLOW)/strict_diodes.tcl $(PROJECT_ROOT)/scripts/strict_antenna.py

@@ -12,6 +12,11 @@
 set block [ord::get_db_block]
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_before_eco.odb
 
+# Diodes for the stricter antenna deck, ahead of the repair, which then
+# times the rerouted nets on their extracted wiring
+source [file join [file dirname [info script]] strict_diodes.tcl]
+strict_diode_rounds before 2
+
 source [file join [file dirname [info script]] eco_repair.tcl]
 set changed $::eco_changed
 
@@ -38,11 +43,26 @@ foreach net [$block getNets] {
 # Detailed routing of the changed nets
 # ------------------------------------------------------------
 
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt \
+                  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 if {[dict size $changed]} {
-  set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt \
-                    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
   detailed_route {*}$route_args
 
+  set rounds 0
+  while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr rounds
+  }
+}
+
+# ------------------------------------------------------------
+# Diodes for the stricter antenna deck
+# ------------------------------------------------------------
+
+# The nets that the repair added or changed
+if {[strict_diode_rounds after $::env(STRICT_ANTENNA_ROUNDS)]} {
+  # The rerouted nets are held to OpenROAD's own antenna check once more
   set rounds 0
   while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
     repair_antennas

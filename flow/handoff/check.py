@@ -82,8 +82,20 @@ if lef is not None:
     macro = re.search(rf"^MACRO {re.escape(name)}\n(.*?)^END {re.escape(name)}", lef, re.S | re.M)
     report(macro is not None and "CLASS BLOCK" in macro[1], f"LEF has the block macro {name}")
     if macro:
+        bare = []
         for pin, body in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1", macro[1], re.S | re.M):
-            (lef_supplies if re.search(r"USE (POWER|GROUND)", body) else lef_pins).add(pin)
+            supply = re.search(r"USE (POWER|GROUND)", body)
+            (lef_supplies if supply else lef_pins).add(pin)
+            # Antenna values, for the integrator's router and antenna check:
+            # a gate area on each input (a diode's diffusion on an unread
+            # one) and a diffusion area on each output
+            # (or the comment of an input that reaches nothing inside)
+            wanted = "ANTENNADIFFAREA" if "DIRECTION OUTPUT" in body else "ANTENNA(GATE|DIFF)AREA"
+            open_input = "DIRECTION INPUT" in body and "# antenna: no gate or diffusion inside" in body
+            if not supply and not open_input and not re.search(rf"^\s*{wanted} [\d.]+ ;", body, re.M):
+                bare.append(pin)
+        report(not bare, f"LEF antenna values on every signal pin"
+               + (f": {len(bare)} without, the first {bare[0]}" if bare else ""))
         size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", macro[1])
         report(size is not None, f"LEF size {size[1]} by {size[2]} um" if size else "LEF has no SIZE")
     report(bool(lef_pins), f"LEF has {len(lef_pins)} signal pins")
