@@ -256,3 +256,20 @@ antenna-strict:
 	  -rd report=$(ANTENNA_WORK)/antenna.lyrdb -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_WORK)/antenna.log 2>&1 \
 	  || { tail -5 $(ANTENNA_WORK)/antenna.log; echo "FAIL the antenna deck stopped"; exit 1; }
 	@$(PYTHON) scripts/antenna_report.py $(ANTENNA_WORK)/antenna.lyrdb
+
+# ------------------------------------------------------------
+# The top's drc with the kit's extra rules
+# ------------------------------------------------------------
+
+# The top's sign-off run holds its GDS to the kit's main rules, as a release
+# run over 10,000 cells does; this run adds the extra rules, once, from a copy
+# of the top's configuration with extra_rules set, in a folder of its own.
+TOP_DRC_EXTRA_OUT   ?= $(BUILD)/signoff/clu_top_drc_extra
+TOP_DRC_EXTRA_CORES ?= 4
+.PHONY: top-drc-extra
+top-drc-extra:
+	@mkdir -p $(BUILD)
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/clu_top.toml > $(BUILD)/clu_top_drc_extra.toml
+	@grep -q '^extra_rules = true$$' $(BUILD)/clu_top_drc_extra.toml \
+	  || { echo "FAIL signoff/clu_top.toml sets no extra_rules = false to turn"; exit 1; }
+	signoff run $(BUILD)/clu_top_drc_extra.toml --only drc --out $(TOP_DRC_EXTRA_OUT) -j $(TOP_DRC_EXTRA_CORES)
