@@ -566,8 +566,10 @@ all placed standard cells      159,861       208,368    847,812
 all but fill                   70,554        66,256     348,472
 =============================  ============  =========  ==========
 
-The design thus holds 266,512 logic cells against the estimate of about
-81,000, or 3.3 times. The partition's 57,309 lie 0.5% over its planned size
+The design thus holds 266,512 logic cells in its final layouts against the
+estimate of about 81,000, or 3.3 times. The sign-off command counts the
+synthesized netlists, before the flow's repairs, and finds 20 more in the
+top (37,296, whole design 266,532). The partition's 57,309 lie 0.5% over its planned size
 of 57,000. The top's 37,276 are 2.9 times its estimate of 13,000 and 1.4
 times its planned 26,000. They include its 62 clock gates and 360 clamps.
 The kit's library has no tap or end cells, so none are placed.

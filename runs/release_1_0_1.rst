@@ -1,0 +1,148 @@
+.. ============================================================
+.. release_1_0_1.rst
+.. Release 1.0.1: the stricter antenna deck at its cause, antenna values
+.. in the abstracts, the top's extra DRC rules
+.. ============================================================
+
+===============================================
+Release 1.0.1: antennas across levels, full DRC
+===============================================
+
+Release 1.0 (commit a8c9007, runs P16 and T26) left one own check failing
+in ``make signoff``: the stricter copy of the kit's antenna deck (``make
+antenna-strict``) found 23 gate shapes over the ratio of 200 on the top's
+merged layout. This record gives their cause, the changes of the flow, the
+probes that tested them and the release run.
+
+The 23 gate shapes of run T24
+=============================
+
+The deck's report (``build/checks/antenna/clu_top/antenna.lyrdb`` of run
+T26, whose layout is byte-equal to run T24's) holds 115 items: each gate
+shape once for each metal from the layer of its long wire up. A gate's two
+or three shapes (its n and p transistors) carry the same ratio, so the 23
+shapes are 11 input pins. Each shape was placed in the top's final
+database by its centre (``openroad -python``, the top's instances and the
+partitions' outlines); none lies inside a partition. The layer of the long
+wire is the one whose metal the deck adds; the layer on which a diffusion
+(a driver's output or a diode) first joins the gate's wire was taken from
+the deck's per-layer values and confirmed on the router's wires by
+``scripts/strict_antenna.py`` (below).
+
+===================================================  ===  ==============================  =====  =========  ===============  ==================================
+Gate pin (level: top)                                Sh.  Net                             Ratio  Long wire  Diffusion joins  Nearest diode
+===================================================  ===  ==============================  =====  =========  ===============  ==================================
+``g_part[3].u_part_clamp/g_bit[75].u_and/u_cell/A``  2    ``raw_mode_x[38]``              236.3  Metal3     Metal4 (diode)   ``part_diode_833``, 2.2 um, Metal4
+``hold22249/A``                                      2    ``g_coarse[32].write_first``    203.5  Metal2     Metal3 (driver)  none on the net
+``u_coarse_hist/g_coarse[10].entry_sum[4]/SCD``      2    ``g_coarse[35].entry_sum[4]``   202.3  Metal4     Metal5 (driver)  none on the net
+``u_binner/s1_bin[4]/SCD``                           2    ``u_binner/count[350]``         201.9  Metal2     Metal3 (driver)  none on the net
+``u_event_ctrl/g_credit[1].records[152]/SCD``        2    ``g_credit[2].records[204]``    201.3  Metal2     Metal3 (driver)  none on the net
+``hold22238/A``                                      2    ``g_coarse[13].entry_sum[10]``  201.3  Metal2     Metal3 (driver)  none on the net
+``g_part[0].u_write_queue/wr_data[59]/SCD``          2    ``bin_coarse_hit[34]``          201.1  Metal4     Metal5 (driver)  none on the net
+``hold22701/A``                                      2    ``g_read[0].group_sum[81]``     201.0  Metal4     Metal5 (driver)  none on the net
+``u_coarse_hist/_21261_/A1`` (``a22oi_1``)           2    ``u_coarse_hist/net11602``      200.7  Metal2, 3  Metal4 (driver)  none on the net
+``u_coarse_hist/ring_sum[307]/SCD``                  2    ``g_coarse[40].entry_sum[3]``   200.2  Metal4     Metal5 (driver)  none on the net
+``wire20087/A`` (``buf_4``)                          3    ``wr_data[66]``                 200.0  Metal3     Metal4 (driver)  none on the net
+===================================================  ===  ==============================  =====  =========  ===============  ==================================
+
+(Sh.: gate shapes of the pin; the ``u_coarse_hist/``, ``u_event_ctrl/``
+and ``u_binner/`` prefixes of the nets are left out, and the registers'
+``$_DFF_P_`` suffixes.)
+
+By class:
+
+* Partition input gates behind a top wire: none in run T24. Run T20 had
+  one (the hold buffer on ``merged_x[11]`` inside ``u_part3``, 230.7).
+* Top gates driven by a partition output: one, the clamp gate on
+  ``raw_mode_x[38]`` (``u_part3/mode_x[2]``). The deck adds the top's 26.0
+  um2 of Metal3 and the partition's own 19.2 um2 of Metal3 between the pin
+  and its driver, which joins only on Metal4 inside the partition. The
+  top's diode beside the gate, 2.2 um away, was joined by the router
+  through a Metal4 jog, so it too counts only from Metal4.
+* Spine gates with a long wire of their own: ten, six of them scan inputs
+  (``SCD``) on the stitched chains, three hold buffers and one buffer. Each
+  net's driver joins it one layer above the long wire; none has a diode.
+
+Cause
+-----
+
+OpenROAD's antenna check credits a driver's diffusion on every layer of
+its net. On run T26's ``5_route.odb``, ``check_antennas -verbose`` gives
+``hold22238/A`` a cumulative Metal2 ratio of 200.36 against a required
+ratio of 12,648 (the kit's ``ANTENNACUMDIFFAREARATIO`` for the driver's
+diffusion), and ``repair_antennas -ratio_margin 10`` finds no violation.
+The kit's deck, as the stricter copy runs it, credits a diffusion only on
+the layers from the one on which it joins. Neither the flow's rounds nor
+the sign-off command's antenna check can see these gates, whatever margin
+is given. The partition's abstract had no antenna values, so the top's
+router and check could not see the partition's gates or the wire inside
+it either.
+
+The earlier record of run T20 named the attempt of a 10% ratio margin on
+run T23's routed database. It found no gate for the reason above, not for
+want of global routes.
+
+The stricter reckoning: scripts/strict_antenna.py
+=================================================
+
+``scripts/strict_antenna.py`` reckons each gate's ratio on a routed
+database as the stricter deck counts it: for each metal layer it joins the
+net's wire pieces by the segments and vias at or below that layer, and adds
+the layer's metal over the gate area only where no diffusion is joined.
+The router writes each segment as a path of its own and records no pins in
+its wires, so pieces join where they lie, and a pin joins the wire points
+on its shapes (a pin reached at two points joins them on its own Metal1).
+With ``--summary`` it writes, for each port of a block, the metal of each
+layer joined to the port inside the block, the gate area and whether a
+diffusion is joined, and the top's reckoning adds that at each partition
+pin (``clu_part_antenna.json`` beside the partition's views).
+
+On run T26's top, with run P16's partition summary (15 s on one thread):
+
+* it lists all 11 pins of the table at 196.2 to 235.7, against the deck's
+  200.0 to 236.3: each within 2.4% of the deck and all but one under it
+  (235.7 against 236.3 on the clamp gate, 201.6 against 203.5 on
+  ``hold22249``, 200.2 against 200.0 on ``wire20087``);
+* its worst without the partition summary was 202.7: the clamp gate read
+  135.8 without the partition's own Metal3, which is why the summary is
+  taken;
+* 166 gate pins read 180 or more, 504 read 150 or more. It leaves out via
+  area, the router's patches and the cells' own Metal1 (0.6 to 3.9 of
+  ratio in the deck's items), which is why the flow acts from 180.
+
+Before it matched, two errors of the script were seen and fixed: with the
+wires' junctions taken as their joins it found no pin at all (every ratio
+0), and with a pin joined at one point it split nets whose driver the
+router reached at two points (a ratio of 449 on
+``u_coarse_hist/fanout9987/A``, which the deck does not flag).
+
+Flow changes
+============
+
+* Partition (``flow/clu_part/global_route.tcl``): before global routing,
+  besides the diode at each input pin, a ``sg13g2_antennanp`` abuts each
+  gate that an input drives (146 on run P16's clock-tree database, one for
+  each read input), so that the router joins it to the gate by the
+  shortest wire, on the lowest routing layer. The partition's own antenna
+  rounds stay.
+* Partition views (``part-views``): ``scripts/antenna_lef.py`` writes
+  ``ANTENNAGATEAREA`` on each input pin and ``ANTENNADIFFAREA`` on each
+  output pin of ``clu_part.lef`` from the partition's final database, and
+  ``scripts/strict_antenna.py --summary`` writes the port summary. The
+  hand-off LEFs of both levels get the same values, and the hand-off check
+  fails a LEF without them.
+* Top (``flow/clu_top/strict_diodes.tcl``, sourced by ``eco.tcl`` in the
+  routing session): rounds of the reckoning on a copy of the routed
+  database, each gate at or over 180 getting a diode abutting its cell (a
+  partition input, one in the spine's row beside the pin), only the diodes
+  legalised, their nets routed again from new global routes. One pass of
+  up to two rounds runs before the repair on the extracted wiring, so that
+  the repair times the rerouted nets, and one of up to three after it, for
+  the nets that the repair added or changed, followed by OpenROAD's own
+  antenna rounds. The top's diodes beside the partition pins and the clamp
+  gates, placed before global routing, stay.
+
+What was not done: a diode joined on Metal1 itself. The router's lowest
+routing layer is Metal2, and a Metal1 wire drawn by the flow between a
+diode and a gate was not tried; the diodes abut the gates instead, and the
+reckoning after routing judges where they joined.
