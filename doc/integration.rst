@@ -448,6 +448,34 @@ notes.txt                       the database, layout and source of each corner's
 logs/                           the OpenROAD logs of every step
 ==============================  ===============================================================
 
+Each abstract carries antenna values, which OpenROAD's ``write_abstract_lef``
+leaves out; ``scripts/antenna_lef.py`` writes them from the level's final
+database after the abstract is written, and the hand-off check fails an
+abstract with a signal pin that has none. For each port it follows the net
+that the port drives inside the level to its instance pins:
+
+- an input pin gets ``ANTENNAGATEAREA``, the sum of the gate areas (the
+  cells' LEF ``ANTENNAGATEAREA``, default oxide) of every instance input on
+  that net, antenna diodes having none;
+- an input that the level does not read, whose net ends on its antenna diode
+  alone, gets that diode's ``ANTENNADIFFAREA`` and no gate area; one whose
+  net reaches no instance at all gets the comment ``# antenna: no gate or
+  diffusion inside, the input is not read`` in place of a value;
+- an output pin gets ``ANTENNADIFFAREA``, the sum of the diffusion areas of
+  the outputs that drive the net. Diodes on an output net are left out,
+  since a checker that reads the value credits it on every layer, and the
+  kit's deck credits a diode only from the layer on which it joins.
+
+The values carry no ``LAYER``, so that they hold on every layer, and no
+partial metal area: the wire inside the level between the pin and its gate
+or driver is not described. The partition's views for the top flow
+(``build/clu_part/views``) also carry
+``clu_part_antenna.json``, which gives for each port the metal of each
+layer joined to it inside the partition, the gate area joined and whether
+a diffusion is joined, as ``scripts/strict_antenna.py --summary`` reckons
+them; the top's flow reads it, and an integrator's own reckoning of the
+stricter deck may too.
+
 The SPEF of a corner is copied from the sign-off command's parasitics
 folder of the level when that folder exists. It must then hold all three
 corners and be newer than the database, or the target fails. Otherwise the
