@@ -66,6 +66,7 @@ T23    GDS, sign-off, stop     signed-off P13    -0.476 (s)    -1.782     -0.110
 T24    GDS, sign-off           signed-off P14    +0.042 (s)    0          +0.039     0           0       make signoff, clean       top_closure
 T25    detailed route          signed-off P13    +0.032 (e)    0          +0.038     0           0       lost patches, unsigned    top_closure
 T26    GDS, sign-off           signed-off P16    +0.042 (s)    0          +0.039     0           0       make signoff, PASS        top_closure
+T27    detailed route probe    signed-off P16    -             -          -          0           0       171 strict diodes         release_1_0_1
 =====  ======================  ================  ============  =========  =========  ==========  ======  ========================  ==================
 
 Run T4 was stopped during the router's overflow-removal passes (21 of 30)

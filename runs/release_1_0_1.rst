@@ -146,3 +146,29 @@ What was not done: a diode joined on Metal1 itself. The router's lowest
 routing layer is Metal2, and a Metal1 wire drawn by the flow between a
 diode and a gate was not tried; the diodes abut the gates instead, and the
 reckoning after routing judges where they joined.
+
+Run T27, the diode rounds on run T26's routed top
+=================================================
+
+``flow/clu_top/strict_diodes.tcl`` was first run as a probe on a copy of
+run T26's routed database (``5_2_route.odb``, variant ``strict``, 8
+threads), after a fresh global routing for its incremental mode, with run
+P16's partition summary (commit 441039c's scripts but for the pass split,
+which came after). The reckoning's log:
+
+======  ======================  ======================  ==================================
+Round   Gates at 180 or more    Worst before the round  Detailed routing after the diodes
+======  ======================  ======================  ==================================
+1       166                     235.7 (clamp gate)      0 violations
+2       3                       195.1                   0 violations
+3       2                       229.4                   0 violations
+final   0                       179.9                   (check_antennas: 0 violations)
+======  ======================  ======================  ==================================
+
+171 diodes in all, legalised without a placement violation, each round's
+routing taking 2 to 7 minutes. Rerouting a net from new global routes can
+raise another gate on it (``u_coarse_hist/hold23821/A`` read 229.4 after
+round 2), which the next round catches; the flow therefore runs up to two
+rounds before the repair on the extracted wiring and up to three after it.
+The probe's database was not streamed or run through the deck or sign-off;
+the release run below is.
