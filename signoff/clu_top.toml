@@ -137,10 +137,10 @@ from_ns  = "full_load_start_ns"
 to_ns    = "full_load_end_ns"
 sources.VDD  = [["TopMetal2", 786.0, 11.0], ["TopMetal2", 2358.0, 11.0], ["TopMetal2", 3932.0, 11.0],
                 ["TopMetal2", 786.0, 2774.62], ["TopMetal2", 2358.0, 2774.62], ["TopMetal2", 3932.0, 2774.62]]
-sources.VDDP = [["TopMetal2", 786.0, 91.0], ["TopMetal2", 2358.0, 91.0], ["TopMetal2", 3932.0, 91.0],
-                ["TopMetal2", 786.0, 2694.62], ["TopMetal2", 2358.0, 2694.62], ["TopMetal2", 3932.0, 2694.62]]
-sources.VSS  = [["TopMetal2", 786.0, 46.0], ["TopMetal2", 2358.0, 46.0], ["TopMetal2", 3932.0, 46.0],
-                ["TopMetal2", 786.0, 2739.62], ["TopMetal2", 2358.0, 2739.62], ["TopMetal2", 3932.0, 2739.62]]
+sources.VDDP = [["TopMetal2", 786.0, 96.0], ["TopMetal2", 2358.0, 96.0], ["TopMetal2", 3932.0, 96.0],
+                ["TopMetal2", 786.0, 2689.62], ["TopMetal2", 2358.0, 2689.62], ["TopMetal2", 3932.0, 2689.62]]
+sources.VSS  = [["TopMetal2", 786.0, 51.0], ["TopMetal2", 2358.0, 51.0], ["TopMetal2", 3932.0, 51.0],
+                ["TopMetal2", 786.0, 2734.62], ["TopMetal2", 2358.0, 2734.62], ["TopMetal2", 3932.0, 2734.62]]
 
 # ------------------------------------------------------------
 # Decks

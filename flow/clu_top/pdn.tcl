@@ -80,16 +80,21 @@ set channels [list \
   [list [lindex $columns end 1] $die_w]]
 
 # Edge buses, from the die edge inwards: VDD, VSS and VDDP. VDD lies in the
-# margin; VSS and VDDP reach over the partitions' TopMetal1 straps.
+# margin; VSS and VDDP reach over the partitions' TopMetal1 straps. The kit's
+# extra rules want a slit in TopMetal2 wider than 30 um (Slt.c.TM2): run
+# T26's VSS and VDDP buses, 40 um wide, broke it 22 times, so they are 30 um
+# wide, each keeping its inner edge over the partitions' straps and giving
+# up the outer 10 um.
 set bus_edge  1.0
 set bus_space 5.0
+set bus_given 10.0
 set vdd_bus   20.0
-set vss_bus   40.0
-set vddp_bus  40.0
+set vss_bus   30.0
+set vddp_bus  30.0
 set buses [list \
   VDD  $bus_edge $vdd_bus \
-  VSS  [expr {$bus_edge + $vdd_bus + $bus_space}] $vss_bus \
-  VDDP [expr {$bus_edge + $vdd_bus + $vss_bus + 2 * $bus_space}] $vddp_bus]
+  VSS  [expr {$bus_edge + $vdd_bus + $bus_space + $bus_given}] $vss_bus \
+  VDDP [expr {$bus_edge + $vdd_bus + $vss_bus + 2 * $bus_space + 2 * $bus_given}] $vddp_bus]
 
 # Channel trunks, VDD on the west side of each channel and VSS on the east,
 # 2 um from the partitions and 4 um apart: pdngen drops the second of two
