@@ -172,3 +172,29 @@ round 2), which the next round catches; the flow therefore runs up to two
 rounds before the repair on the extracted wiring and up to three after it.
 The probe's database was not streamed or run through the deck or sign-off;
 the release run below is.
+
+The top's extra DRC rules on run T26
+====================================
+
+``make top-drc-extra`` (the top's sign-off configuration with
+``extra_rules = true``, ``--only drc``, its own output folder, 4 cores) ran
+once on run T26's layout, the layout of release 1.0, in 5,695 s::
+
+    FAIL  drc          3 of 4 items passed, 5695 s
+            fail rule/Slt.c.TM2: 22 of 'Max. TopMetal2 width without requiring a slit = 30.00'
+            note: black boxes, not checked inside: clu_part (passed in build/signoff/clu_part/report.json)
+            note: density was not checked
+
+The 22 markers are the pieces of the VSS and VDDP edge buses on TopMetal2,
+40 um wide, north and south (for example x = 0 to 928.1 um, y = 26 to
+66 um); the VDD bus, 20 um wide, and the 12 um spine straps pass. The kit
+wants a slit in TopMetal2 wider than 30 um. From commit 6d09505 the two
+buses are 30 um wide, each keeping the edge that lies over the partitions'
+TopMetal1 straps, where the grid joins them, and giving up its outer 10 um.
+On run T26's tap-cell database the new grid's step gave the buses at
+y = 36 to 66 and 81 to 111 um (south) and 2,674.62 to 2,704.62 and
+2,719.62 to 2,749.62 um (north), 472 VSS and 368 VDDP vias between
+TopMetal1 and TopMetal2 (424 and 368 before), and the taps at the new bus
+centres, which the top's sign-off configuration now gives as its power
+sources. The release run's layout is the one that the extra rules judge
+below.
