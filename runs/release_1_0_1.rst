@@ -170,8 +170,16 @@ routing taking 2 to 7 minutes. Rerouting a net from new global routes can
 raise another gate on it (``u_coarse_hist/hold23821/A`` read 229.4 after
 round 2), which the next round catches; the flow therefore runs up to two
 rounds before the repair on the extracted wiring and up to three after it.
-The probe's database was not streamed or run through the deck or sign-off;
-the release run below is.
+The probe's database was then filled, reported and streamed with the
+partition's GDS of run P16 (the flow's ``do-5_3_fillcell do-5_route
+do-finish do-gds`` on variant ``strict``), and the stricter deck ran on
+its merged layout (``make antenna-strict`` with that GDS, 4 threads)::
+
+    INFO 31 rules in the report
+    ANTENNA PASS: no item in any rule
+
+So the 171 diodes clear all 23 gate shapes of runs T24 and T26 and add
+none. The probe was not signed off; the release run below is.
 
 The top's extra DRC rules on run T26
 ====================================
