@@ -124,7 +124,7 @@ proc strict_diode_rounds {pass max_rounds} {
     foreach inst $placed {
       $inst setPlacementStatus PLACED
     }
-    utl::info FLW 946 "Pass $pass, round $round: [llength $gates] diodes; placement violations: [check_placement -verbose]."
+    utl::info FLW 937 "Pass $pass, round $round: [llength $gates] diodes; placement violations: [check_placement -verbose]."
 
     # The diodes' nets are routed again from new global routes
     dict for {name net} $nets {
@@ -133,7 +133,8 @@ proc strict_diode_rounds {pass max_rounds} {
         odb::dbWire_destroy $wire
       }
     }
-    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_strict_${pass}_$round.rpt
+    global_route -end_incremental -allow_congestion \
+      -congestion_report_file $::env(REPORTS_DIR)/congestion_strict_${pass}_$round.rpt
     detailed_route {*}$route_args
     incr total [llength $gates]
   }
