@@ -206,3 +206,55 @@ TopMetal1 and TopMetal2 (424 and 368 before), and the taps at the new bus
 centres, which the top's sign-off configuration now gives as its power
 sources. The release run's layout is the one that the extra rules judge
 below.
+
+Run P17 and run T28: make signoff from a clean checkout, stopped at the top
+===========================================================================
+
+``make signoff NUM_CORES=8`` ran from an empty build folder in a clean
+checkout of commit 8193b38, brought to commit 6d09505 (the edge buses of
+the section above) during the partition's sign-off run, before any step of
+the top. Between the two commits only the top's grid, the top's sign-off
+configuration and records changed.
+
+The partition, run P17, ends ``SIGNOFF PASS clu_part: 29 passed`` (lock
+not applicable, as in every clean checkout without the locked limits
+beside it), the record matched:
+
+======================================  ==============  ==============
+Figure (sign-off)                       P16             P17
+======================================  ==============  ==============
+setup slack, slow                       +0.086 ns       +0.190 ns
+hold slack, fast                        +0.014 ns       +0.014 ns
+power (typ, workload window)            81.84 mW        81.80 mW
+static drop, VSS                        0.281%          0.281%
+placed cells without fill               70,554          70,702
+of which antenna diodes                 219             366
+hold cells                              105             106
+wire length                             2.916 m         2.924 m
+======================================  ==============  ==============
+
+The 147 further diodes are the 146 beside the gates that the inputs drive
+and one more from the antenna rounds. The views step wrote the antenna
+values into ``clu_part.lef`` (146 inputs with gate areas of 0.1092 to
+1.4508 um2, 7 unread inputs with their diodes' diffusion, 95 outputs with
+0.7068 to 0.7086 um2) and the port summary for the top.
+
+The top, run T28, stopped in its routing stage. The global routing stage
+found 276 antenna violations on its first round (run T24: 235), now that
+the partition's inputs carry gate areas. After detailed routing the first
+pass of diode rounds placed 166 diodes (162, then 4; the worst before them
+201.8 on ``hold22087/A``, the last at 180.0). On the extracted wiring the
+routed top then read setup -0.062 ns and hold -0.202 ns (run T24: +0.023
+and -0.126 ns); the repair changed 910 cells and 1,821 nets and read setup
++0.052 and hold +0.050 ns on its estimates. The incremental global routing
+of those 1,821 nets then ended with congestion, and OpenROAD stopped the
+stage::
+
+    [INFO FLW-0989] Nets routed again after the repair: 1821.
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+Every later step of ``make signoff`` failed for want of the top's layout.
+Incremental routing keeps every other net where it lies, so it can't clear
+a crowded region as a full routing can. From commit 5a3e843 the two
+incremental routings of the routing session allow congestion, and the
+detailed router, which can move the wires near it, clears what is left.
