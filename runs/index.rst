@@ -33,6 +33,7 @@ P12    sign-off, PASS          names             +0.086      0          +0.014  
 P13    sign-off, PASS          names             +0.086      0          +0.014     0          0       make signoff, clean       top_closure
 P14    sign-off, PASS          names             +0.086      0          +0.014     0          0       make signoff, clean       top_closure
 P16    sign-off, PASS          names             +0.086      0          +0.014     0          0       make signoff, clean       top_closure
+P17    sign-off, PASS          names             +0.190      0          +0.014     0          0       gate diodes, clean        release_1_0_1
 =====  ======================  ================  ==========  =========  =========  =========  ======  ========================  ====================
 
 The top's runs are given in the following table.
@@ -67,6 +68,7 @@ T24    GDS, sign-off           signed-off P14    +0.042 (s)    0          +0.039
 T25    detailed route          signed-off P13    +0.032 (e)    0          +0.038     0           0       lost patches, unsigned    top_closure
 T26    GDS, sign-off           signed-off P16    +0.042 (s)    0          +0.039     0           0       make signoff, PASS        top_closure
 T27    detailed route probe    signed-off P16    -             -          -          0           0       171 strict diodes         release_1_0_1
+T28    detailed route, stop    signed-off P17    -0.062 (e)    -0.097     -0.202     -           -       GRT-0116 after repair     release_1_0_1
 =====  ======================  ================  ============  =========  =========  ==========  ======  ========================  ==================
 
 Run T4 was stopped during the router's overflow-removal passes (21 of 30)
