@@ -520,13 +520,16 @@ were built (section 7).
 ======================  ==========================================================  ======================
 Item                    State                                                       Run
 ======================  ==========================================================  ======================
-antennas across the     the stricter antenna deck on the top's merged layout        T24 own check
-partition edge          (``make antenna-strict``) reports 23 gates over the ratio
-                        of 200, the worst at 236.3 on ``u_part3``'s pin edge, a
-                        partition input gate whose Metal2 adds up over both
-                        levels with no diode joined up to Metal2 (run T20: 6
-                        gates, the worst at 230.7 on the same edge). The
-                        partition's layout alone passes it.
+antennas across the     the stricter antenna deck on the top's merged layout        T24 own check, T27
+partition edge          (``make antenna-strict``) reports 23 gate shapes on 11
+                        pins over the ratio of 200 on run T24, the worst at 236.3
+                        on a clamp gate at ``u_part3``'s pin edge whose driver
+                        inside the partition joins only on Metal4; the other
+                        ten are spine gates whose drivers join one layer above
+                        their long wires. The flow's diode rounds after routing
+                        (``strict_diodes.tcl``) cleared all of them on run T26's
+                        top (probe run T27, ``ANTENNA PASS``); the layouts of
+                        this datasheet are release 1.0's, without them.
 repaired top            the separate repair of the finished top (variant ``eco``,   T19 (variant eco)
                         ``make top-eco``) extracts in its own session, and
                         OpenRCX drops the router's patch rectangles from the
@@ -534,9 +537,12 @@ repaired top            the separate repair of the finished top (variant ``eco``
                         check on 19,795 minimum-area shapes. It is not used; the
                         repair in the routing stage of variant ``base``
                         extracts in a process of its own.
-top DRC rules           the top ran the kit's main rules only (590 rules), and the  T24 and P10 sign-off
-                        extra rules ran on the partition's layout alone (862
-                        rules)
+top DRC rules           the top's sign-off runs the kit's main rules only (590      T24, T26
+                        rules); the extra rules ran once on run T26 (``make
+                        top-drc-extra``, 5,695 s) and found 22 Slt.c.TM2
+                        markers on the 40 um VSS and VDDP edge buses, 30 um
+                        wide in the flow since, which changes the tap centres
+                        of section 3.1 for the next release
 fitted parasitics       the flow's layer parasitics were fitted to run T7's         T7
                         extraction at the slow corner, and the fast corner uses
                         the same values until the repair on the extracted
