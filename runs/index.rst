@@ -69,6 +69,7 @@ T25    detailed route          signed-off P13    +0.032 (e)    0          +0.038
 T26    GDS, sign-off           signed-off P16    +0.042 (s)    0          +0.039     0           0       make signoff, PASS        top_closure
 T27    detailed route probe    signed-off P16    -             -          -          0           0       171 strict diodes         release_1_0_1
 T28    detailed route, stop    signed-off P17    -0.062 (e)    -0.097     -0.202     -           -       GRT-0116 after repair     release_1_0_1
+T29    detailed route, stop    signed-off P17    -0.062 (e)    -0.097     -0.202     -           -       DRT-0352 antenna rounds   release_1_0_1
 =====  ======================  ================  ============  =========  =========  ==========  ======  ========================  ==================
 
 Run T4 was stopped during the router's overflow-removal passes (21 of 30)

@@ -258,3 +258,32 @@ Incremental routing keeps every other net where it lies, so it can't clear
 a crowded region as a full routing can. From commit 5a3e843 the two
 incremental routings of the routing session allow congestion, and the
 detailed router, which can move the wires near it, clears what is left.
+
+Run T29: the top's routing stage again, stopped
+===============================================
+
+In run T28's checkout, brought to commit 5a3e843, ``make top-route
+NUM_CORES=8`` ran the routing stage again from run T28's global routing.
+It repeated run T28 pass for pass up to the repair (166 diodes before it,
+the same 910 cells and 1,821 nets). The incremental global routing of those
+nets then ended with a warning in place of the error (GRT-0115), and the
+detailed router routed them to 0 violations in 10 minutes. OpenROAD's
+antenna check then found 24 violations; ``repair_antennas`` placed 26
+diodes with an incremental global routing of its own, which does not allow
+congestion, and the detailed router refused the guides that it left::
+
+    [INFO GRT-0012] Found 24 antenna violations.
+    [INFO GRT-0015] Inserted 26 diodes.
+    [ERROR DRT-0352] Input route guides are congested.
+
+So the stage stopped again, in the antenna rounds that follow the
+repair's rerouting, and no top of release 1.0.1 was built in this run of
+work. What was not tried: taking those antenna rounds out in favour of the
+diode rounds of ``strict_diodes.tcl`` that follow them (a gate under 180 on
+the stricter reckoning, which credits no diffusion, is under the kit's
+cumulative ratio of 200 on OpenROAD's check too, but OpenROAD's via and
+partial ratios would still need a check), or a repair that adds fewer
+cells where the first diode pass rerouted nets (run T28's repair changed
+910 cells against run T24's 629, since the pass's 166 rerouted nets read
+setup -0.062 ns and hold -0.202 ns on the extracted wiring against run
+T24's +0.023 and -0.126 ns).
