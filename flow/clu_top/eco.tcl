@@ -33,6 +33,14 @@ utl::info FLW 989 "Nets routed again after the repair: [dict size $changed]."
 # stage; the detailed router clears what is left.
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
+# OpenROAD's antenna repair below routes its diodes' nets with an
+# incremental global routing of its own. Without -allow_congestion that
+# routing marks its guides congested where the repair's nets left
+# overflow, and the detailed router refuses such guides: run T29 stopped so
+# (GRT-0015, 26 diodes, then DRT-0352). With it the guides go to the
+# detailed router, which clears the overflow as it did for the repair's
+# nets, and the route and antenna checks of sign-off judge the result.
+#
 # The antenna repair below connects diodes, which a held net refuses
 # (ODB-0373), so the hold ends with the repair.
 foreach inst [$block getInsts] {
@@ -53,7 +61,7 @@ if {[dict size $changed]} {
 
   set rounds 0
   while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-    repair_antennas
+    repair_antennas -allow_congestion
     detailed_route {*}$route_args
     incr rounds
   }
@@ -68,7 +76,7 @@ if {[strict_diode_rounds after $::env(STRICT_ANTENNA_ROUNDS)]} {
   # The rerouted nets are held to OpenROAD's own antenna check once more
   set rounds 0
   while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-    repair_antennas
+    repair_antennas -allow_congestion
     detailed_route {*}$route_args
     incr rounds
   }
