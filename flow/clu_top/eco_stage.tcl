@@ -1,12 +1,24 @@
 # ============================================================
 # eco_stage.tcl
-# Repair of the finished top on sign-off's parasitics
+# Repair of the finished top on its extracted wiring
 # ============================================================
 
-# Run as its own flow variant on a copy of the finished top's 6_1_fill.odb.
-# It writes 6_1_fill.odb again, so that the flow's final report and GDS
-# steps finish the repaired top. Only the nets whose pins change lose their
-# wires; the rest of the routing stays as it was.
+# Run as its own flow variant (eco) on a copy of the finished top's
+# 6_1_fill.odb. It writes 6_1_fill.odb again, so that the flow's final
+# report and GDS steps finish the repaired top. Only the nets whose pins
+# change lose their wires; the rest of the routing stays as it was.
+#
+# Run T30's routed top came to sign-off with one setup path at -0.060 ns and
+# four hold paths at -0.001 to -0.007 ns, after the route stage's repair had
+# rerouted 1,821 nets. This stage repairs what is left, on the finished
+# top's extracted wiring, and then gives the rerouted nets the same antenna
+# and diode rounds as the route stage.
+#
+# OpenRCX rewrites the wires that it extracts and drops the router's patch
+# rectangles (record of run T23), so the repaired top of run T19, extracted
+# in this session before it was written, failed sign-off's routing check on
+# 19,795 minimum-area shapes. Here nothing is extracted in this session: the
+# wiring is extracted from copies in a process of their own.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 set block [ord::get_db_block]
@@ -16,27 +28,65 @@ set_propagated_clock [all_clocks]
 # Parasitics
 # ------------------------------------------------------------
 
-# Sign-off's extraction at each corner, else the flow's own
-if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
-  read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
-  read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
-} else {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/6_eco_before.spef
-  read_spef $::env(RESULTS_DIR)/6_eco_before.spef
+# The flow's extraction of a copy, in an openroad process of its own, with
+# capacitance scaled at each corner as the sign-off command scales it: the
+# same reckoning as eco_extract in eco_repair.tcl. On run T30's routed top
+# that reckoning read the worst setup path at -0.060 ns (sign-off -0.0598)
+# and the worst hold at -0.005 ns (sign-off -0.0050 at the slow corner,
+# -0.0071 at the fast one on an input port's path).
+# The sign-off command's own SPEF is not read here: it names the tree's
+# gated-clock nets with a plain slash where the flow's database escapes it,
+# so read onto this database 1,497 loaded nets found no parasitics (run
+# T19).
+proc eco_stage_extract {stem} {
+  set copy    $::env(RESULTS_DIR)/$stem.odb
+  set nominal $::env(RESULTS_DIR)/$stem.spef
+  set script  $::env(RESULTS_DIR)/${stem}_rcx.tcl
+  write_db $copy
+  set handle [open $script w]
+  puts $handle [list read_db $copy]
+  puts $handle [list define_process_corner -ext_model_index 0 X]
+  puts $handle [list extract_parasitics -ext_model_file $::env(RCX_RULES)]
+  puts $handle [list write_spef $nominal]
+  close $handle
+  file delete -force $nominal
+  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+  exec $openroad -no_init -threads $::env(NUM_CORES) -exit $script >& $::env(LOG_DIR)/${stem}_rcx.log
+  file delete -force $copy
+  if {![file exists $nominal]} {
+    utl::error FLW 957 "The extraction wrote no $nominal (log $::env(LOG_DIR)/${stem}_rcx.log)."
+  }
+  set handle [open $nominal]
+  set text [read $handle]
+  close $handle
+  if {[string first "*C_UNIT 1 PF" $text] < 0} {
+    utl::error FLW 958 "No nominal capacitance unit in $nominal."
+  }
+  foreach {corner scale} [list slow $::env(ECO_C_SLOW) fast $::env(ECO_C_FAST)] {
+    set scaled $::env(RESULTS_DIR)/${stem}_$corner.spef
+    set handle [open $scaled w]
+    puts -nonewline $handle [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
+    close $handle
+    read_spef -corner $corner $scaled
+  }
 }
 
+# New and resized cells' nets are estimated from the placement until they
+# are routed; every other net carries the extraction.
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+eco_stage_extract 6_eco_before
+
 # The fanout count crashes this OpenSTA (CheckFanouts), so it is left out.
-proc eco_report {label} {
-  utl::info FLW 940 [format "%s: setup %.3f ns, TNS %.3f ns, hold %.3f ns, slew %d, capacitance %d." \
+proc eco_stage_report {label} {
+  utl::info FLW 952 [format "%s: setup %.3f ns, TNS %.3f ns, hold %.3f ns, slew %d, capacitance %d." \
     $label [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}] \
     [expr {[sta::worst_slack_cmd min] * 1e9}] [sta::max_slew_violation_count] \
     [sta::max_capacitance_violation_count]]
 }
-eco_report "Before the repair"
-report_checks -path_delay max -group_path_count 5 -format end
-report_checks -path_delay min -group_path_count 5 -format end
+eco_stage_report "Before the repair, extracted"
+report_checks -path_delay max -group_path_count 5 -format end -digits 4
+report_checks -path_delay min -group_path_count 5 -format end -digits 4
 
 # ------------------------------------------------------------
 # Repair
@@ -54,10 +104,11 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [llength [$net getITerms]]
 }
 
+# Setup and hold to the route stage's margins; slew and capacitance are
+# clean at sign-off, so repair_design is not run.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 0.02 -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # Only new and resized cells move in legalisation
 set locked {}
@@ -73,12 +124,14 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-utl::info FLW 941 "Placement violations after the repair: [check_placement -verbose]."
+utl::info FLW 953 "Placement violations after the repair: [check_placement -verbose]."
 
 set changed [dict create]
+set moved 0
 foreach inst [$block getInsts] {
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   if {[dict exists $cells_before [$inst getName]] && [dict get $cells_before [$inst getName]] eq $now} continue
+  incr moved
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
@@ -93,14 +146,17 @@ foreach net [$block getNets] {
     dict set changed $name $net
   }
 }
+utl::info FLW 954 "Repair: $moved cells new, resized or moved; [dict size $changed] nets changed."
+eco_stage_report "Repaired, on the extracted wiring and the changed nets' estimates"
 dict for {name net} $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 942 "Nets routed again after the repair: [dict size $changed]."
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# As in the route stage (eco.tcl): the detailed router clears what
+# congestion the incremental routing leaves.
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # Diodes need the holds off (ODB-0373)
 foreach inst [$block getInsts] {
@@ -116,24 +172,28 @@ foreach net [$block getNets] {
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt \
                   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-detailed_route {*}$route_args
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas
+proc eco_stage_antenna_rounds {route_args} {
+  set rounds 0
+  while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas -allow_congestion
+    detailed_route {*}$route_args
+    incr rounds
+  }
+}
+if {[dict size $changed]} {
   detailed_route {*}$route_args
-  incr rounds
+  eco_stage_antenna_rounds $route_args
+  # The gates that the kit's stricter antenna deck would flag
+  source [file join [file dirname [info script]] strict_diodes.tcl]
+  if {[strict_diode_rounds eco $::env(STRICT_ANTENNA_ROUNDS)]} {
+    eco_stage_antenna_rounds $route_args
+  }
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)
 global_connect
-utl::info FLW 943 "Placement violations after fill: [check_placement -verbose]."
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_eco_after.spef
-read_spef $::env(RESULTS_DIR)/6_eco_after.spef
-eco_report "After the repair, flow extraction"
+utl::info FLW 955 "Placement violations after fill: [check_placement -verbose]."
 
 # Verilog can't hold a net and an instance of one name
 set renamed 0
@@ -143,7 +203,16 @@ foreach net [$block getNets] {
     incr renamed
   }
 }
-utl::info FLW 944 "Nets renamed apart from instances: $renamed."
+utl::info FLW 956 "Nets renamed apart from instances: $renamed."
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# ------------------------------------------------------------
+# What the repair gained, extracted from a copy
+# ------------------------------------------------------------
+
+eco_stage_extract 6_eco_after
+eco_stage_report "After the repair, flow extraction scaled as sign-off's"
+report_checks -path_delay max -group_path_count 5 -format end -digits 4
+report_checks -path_delay min -group_path_count 5 -format end -digits 4

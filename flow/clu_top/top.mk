@@ -149,23 +149,22 @@ top-ir-maps:
 # Repair of the finished top
 # ------------------------------------------------------------
 
-# eco_stage.tcl repairs a copy of the finished top (variant base) on the
-# sign-off command's parasitics and writes variant eco, which the flow's
-# final report and GDS steps then finish. It is not part of make signoff.
-# It extracts the repaired top in its own session before writing it, and
-# OpenRCX drops the router's patch rectangles from the wires that it
+# eco_stage.tcl repairs a copy of the finished top (variant base) on its
+# extracted wiring and writes variant eco, which the flow's final report and
+# GDS steps then finish: the last misses of run T30 (one setup path, four
+# hold paths) were left to it. It extracts copies in a process of their own,
+# since OpenRCX drops the router's patch rectangles from the wires that it
 # extracts (seen on run T23's routed top: 99,587 patch rectangles before
-# extract_parasitics, 26 after), so the repaired top of run T19 failed
-# sign-off's routing check on 19,795 minimum-area shapes. The repair in the
-# route stage (eco.tcl) extracts in a process of its own for that reason.
+# extract_parasitics, 26 after), and the repaired top of run T19, extracted
+# in its own session, failed sign-off's routing check on 19,795
+# minimum-area shapes.
 TOP_ECO_RESULTS = $(TOP_BUILD)/results/ihp-sg13g2/clu_top/eco
-ECO_SPEF_DIR   ?= $(abspath $(BUILD))/signoff/clu_top/parasitics
 .PHONY: top-eco
 top-eco:
-	test -f $(ECO_SPEF_DIR)/slow_1p08V_125C.spef && test -f $(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
+	test -s $(TOP_RESULTS)/6_1_fill.odb
 	rm -rf $(TOP_ECO_RESULTS) && mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill.sdc \
 	  $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/
-	$(ORFS_TOP) FLOW_VARIANT=eco ECO_SPEF_DIR=$(ECO_SPEF_DIR) RUN_SCRIPT=$(abspath flow/clu_top/eco_stage.tcl) \
+	$(ORFS_TOP) FLOW_VARIANT=eco RUN_SCRIPT=$(abspath flow/clu_top/eco_stage.tcl) \
 	  RUN_LOG_NAME_STEM=6_eco run
 	$(ORFS_TOP) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
