@@ -266,10 +266,13 @@ antenna-strict:
 # of the top's configuration with extra_rules set, in a folder of its own.
 TOP_DRC_EXTRA_OUT   ?= $(BUILD)/signoff/clu_top_drc_extra
 TOP_DRC_EXTRA_CORES ?= 4
+# The flow variant whose layout is judged: base, or eco after make top-eco
+TOP_DRC_EXTRA_VARIANT ?= base
 .PHONY: top-drc-extra
 top-drc-extra:
 	@mkdir -p $(BUILD)
 	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/clu_top.toml > $(BUILD)/clu_top_drc_extra.toml
 	@grep -q '^extra_rules = true$$' $(BUILD)/clu_top_drc_extra.toml \
 	  || { echo "FAIL signoff/clu_top.toml sets no extra_rules = false to turn"; exit 1; }
-	signoff run $(BUILD)/clu_top_drc_extra.toml --only drc --out $(TOP_DRC_EXTRA_OUT) -j $(TOP_DRC_EXTRA_CORES)
+	signoff run $(BUILD)/clu_top_drc_extra.toml -D variant=$(TOP_DRC_EXTRA_VARIANT) --only drc \
+	  --out $(TOP_DRC_EXTRA_OUT) -j $(TOP_DRC_EXTRA_CORES)
