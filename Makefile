@@ -69,11 +69,12 @@ signoff:
 	step signoff run signoff/clu_part.toml -j $(NUM_CORES); \
 	step $(MAKE) part-views PART_SPEF_DIR=$(BUILD)/signoff/clu_part/parasitics; \
 	step $(MAKE) top-route; \
+	step $(MAKE) top-eco; \
 	step signoff run signoff/clu_top.toml -j $(NUM_CORES); \
 	step $(MAKE) scan-sim SCAN_LEVEL=part; \
 	step $(MAKE) scan-sim SCAN_LEVEL=top; \
 	step $(MAKE) clamp-check; \
-	step $(MAKE) fourstate FOURSTATE_NETLIST=$(abspath $(BUILD))/clu_top/results/ihp-sg13g2/clu_top/base/6_final.v; \
+	step $(MAKE) fourstate FOURSTATE_NETLIST=$(abspath $(BUILD))/clu_top/results/ihp-sg13g2/clu_top/eco/6_final.v; \
 	step $(MAKE) flat-timing; \
 	step $(MAKE) antenna-strict; \
 	step $(MAKE) ring-select-proof; \

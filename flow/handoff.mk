@@ -5,7 +5,7 @@
 
 HANDOFF_DIR             := $(abspath $(BUILD))/handoff
 HANDOFF_PART_DB         ?= $(abspath $(BUILD))/clu_part/results/ihp-sg13g2/clu_part/base/6_final.odb
-HANDOFF_TOP_DB          ?= $(abspath $(BUILD))/clu_top/results/ihp-sg13g2/clu_top/base/6_final.odb
+HANDOFF_TOP_DB          ?= $(abspath $(BUILD))/clu_top/results/ihp-sg13g2/clu_top/eco/6_final.odb
 HANDOFF_PART_GDS        ?= $(basename $(HANDOFF_PART_DB)).gds
 HANDOFF_TOP_GDS         ?= $(basename $(HANDOFF_TOP_DB)).gds
 HANDOFF_PART_PARASITICS ?= $(abspath $(BUILD))/signoff/clu_part/parasitics

@@ -11,12 +11,12 @@ patience = 4
 # from its signed-off layout and that layout's parasitics
 [vars]
 part_views = "build/clu_part/views"
-variant    = "base"
+variant    = "eco"
 part_gds   = "build/clu_part/results/ihp-sg13g2/clu_part/base/6_final.gds"
 
-# The flow's variant: base, the routed top that is signed off; eco, the
-# routed top repaired on sign-off's parasitics (make top-eco, -D variant=eco);
-# or unrepaired for run T7's routed database before the repair of its routed
+# The flow's variant: eco, the routed top repaired once more on its
+# extracted wiring (make top-eco), which is signed off; base, the routed top
+# that the ECO stage starts from (-D variant=base); or unrepaired for run T7's routed database before the repair of its routed
 # wiring (-D variant=unrepaired)
 [files]
 synth = "build/clu_top/results/ihp-sg13g2/clu_top/$variant/1_2_yosys.v"

@@ -11,7 +11,7 @@ CHECKS_SRAM    := $(CHECKS_KIT)/sg13g2_sram
 CHECKS_THREADS := 2
 CHECKS_SIMLIB   = $(shell yosys-config --datdir)/simlib.v
 
-TOP_NETLIST_DIR  ?= $(abspath $(BUILD))/clu_top/results/ihp-sg13g2/clu_top/base
+TOP_NETLIST_DIR  ?= $(abspath $(BUILD))/clu_top/results/ihp-sg13g2/clu_top/eco
 PART_NETLIST_DIR ?= $(abspath $(BUILD))/clu_part/results/ihp-sg13g2/clu_part/base
 
 .PHONY: fourstate clamp-check scan-sim flat-timing flat-timing-bad-input
@@ -266,8 +266,8 @@ antenna-strict:
 # of the top's configuration with extra_rules set, in a folder of its own.
 TOP_DRC_EXTRA_OUT   ?= $(BUILD)/signoff/clu_top_drc_extra
 TOP_DRC_EXTRA_CORES ?= 4
-# The flow variant whose layout is judged: base, or eco after make top-eco
-TOP_DRC_EXTRA_VARIANT ?= base
+# The flow variant whose layout is judged: eco, the signed-off top, or base
+TOP_DRC_EXTRA_VARIANT ?= eco
 .PHONY: top-drc-extra
 top-drc-extra:
 	@mkdir -p $(BUILD)

@@ -69,6 +69,7 @@ proc eco_stage_extract {stem} {
     close $handle
     read_spef -corner $corner $scaled
   }
+  set ::eco_stage_spefs $stem
 }
 
 # New and resized cells' nets are estimated from the placement until they
@@ -76,6 +77,23 @@ proc eco_stage_extract {stem} {
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 eco_stage_extract 6_eco_before
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks when it is read. 6_1_fill.sdc holds the pick made on
+# the global route's estimate (u_binner/bin_coarse_hit[23] in run T30),
+# where sign-off picks again on the final wiring, one corner at a time: on
+# run T31's repaired top its fast corner counted from
+# u_event_ctrl/g_credit[2].records[350] and missed hold on two input ports
+# (cell_data[39], -0.0075 ns, and cell_data[26]) that this stage, on the
+# old pick, read above 0.046 ns. So the SDC is read again on the extracted
+# wiring, and the extraction after it, since a load set by the SDC is timed
+# wrongly until the parasitics are read again.
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/${::eco_stage_spefs}_$corner.spef
+}
 
 # The fanout count crashes this OpenSTA (CheckFanouts), so it is left out.
 proc eco_stage_report {label} {

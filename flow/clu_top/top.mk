@@ -152,19 +152,24 @@ top-ir-maps:
 # eco_stage.tcl repairs a copy of the finished top (variant base) on its
 # extracted wiring and writes variant eco, which the flow's final report and
 # GDS steps then finish: the last misses of run T30 (one setup path, four
-# hold paths) were left to it. It extracts copies in a process of their own,
-# since OpenRCX drops the router's patch rectangles from the wires that it
-# extracts (seen on run T23's routed top: 99,587 patch rectangles before
-# extract_parasitics, 26 after), and the repaired top of run T19, extracted
-# in its own session, failed sign-off's routing check on 19,795
-# minimum-area shapes.
-TOP_ECO_RESULTS = $(TOP_BUILD)/results/ihp-sg13g2/clu_top/eco
+# hold paths) were left to it. make signoff runs it after top-route, and the
+# sign-off configuration and the own checks judge variant eco. It extracts
+# copies in a process of their own, since OpenRCX drops the router's patch
+# rectangles from the wires that it extracts (seen on run T23's routed top:
+# 99,587 patch rectangles before extract_parasitics, 26 after), and the
+# repaired top of run T19, extracted in its own session, failed sign-off's
+# routing check on 19,795 minimum-area shapes. TOP_ECO_VARIANT names the
+# variant that it writes (eco unless given).
+TOP_ECO_VARIANT ?= eco
+TOP_ECO_RESULTS = $(TOP_BUILD)/results/ihp-sg13g2/clu_top/$(TOP_ECO_VARIANT)
 .PHONY: top-eco
 top-eco:
 	test -s $(TOP_RESULTS)/6_1_fill.odb
 	rm -rf $(TOP_ECO_RESULTS) && mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill.sdc \
 	  $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/
-	$(ORFS_TOP) FLOW_VARIANT=eco RUN_SCRIPT=$(abspath flow/clu_top/eco_stage.tcl) \
+	$(ORFS_TOP) FLOW_VARIANT=$(TOP_ECO_VARIANT) RUN_SCRIPT=$(abspath flow/clu_top/eco_stage.tcl) \
 	  RUN_LOG_NAME_STEM=6_eco run
-	$(ORFS_TOP) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	$(ORFS_TOP) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_final.sdc do-6_report do-gds
+	TOP_ODB=$(TOP_ECO_RESULTS)/6_final.odb TOP_DEF=$(TOP_ECO_RESULTS)/6_final.def TOP_IMAGE=$(TOP_BUILD)/clu_top_$(TOP_ECO_VARIANT).png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(TOP_CORES) -exit flow/clu_top/snapshot.tcl
