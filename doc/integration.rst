@@ -528,15 +528,21 @@ partition edge          (``make antenna-strict``) reports 23 gate shapes on 11
                         ten are spine gates whose drivers join one layer above
                         their long wires. The flow's diode rounds after routing
                         (``strict_diodes.tcl``) cleared all of them on run T26's
-                        top (probe run T27, ``ANTENNA PASS``); the layouts of
-                        this datasheet are release 1.0's, without them.
-repaired top            the separate repair of the finished top (variant ``eco``,   T19 (variant eco)
-                        ``make top-eco``) extracts in its own session, and
-                        OpenRCX drops the router's patch rectangles from the
-                        wires that it extracts, so it failed sign-off's routing
-                        check on 19,795 minimum-area shapes. It is not used; the
-                        repair in the routing stage of variant ``base``
-                        extracts in a process of its own.
+                        top (probe run T27, ``ANTENNA PASS``) and, in the flow,
+                        on run T31's repaired top (``ANTENNA PASS``); the
+                        layouts of this datasheet are release 1.0's, without
+                        them.
+repaired top            the repair of the finished top (``make top-eco``, variant     T30, T31, T32
+                        ``eco``) now extracts copies in a process of their own
+                        and reads the SDC again on the extracted wiring; on
+                        run T30's top it met timing (run T32, ``SIGNOFF PASS
+                        clu_top: 31 passed``), with hold at fast +0.00005 ns,
+                        no margin. ``make signoff`` runs it from commit
+                        0a800c1, and no release has yet been built by that
+                        ``make signoff`` in one pass, so this datasheet keeps
+                        release 1.0's layouts. Run T19's repaired top, which
+                        extracted in its own session, lost the router's patch
+                        rectangles and failed the routing check.
 top DRC rules           the top's sign-off runs the kit's main rules only (590      T24, T26
                         rules); the extra rules ran once on run T26 (``make
                         top-drc-extra``, 5,695 s) and found 22 Slt.c.TM2

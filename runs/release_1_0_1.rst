@@ -287,3 +287,151 @@ cells where the first diode pass rerouted nets (run T28's repair changed
 910 cells against run T24's 629, since the pass's 166 rerouted nets read
 setup -0.062 ns and hold -0.202 ns on the extracted wiring against run
 T24's +0.023 and -0.126 ns).
+
+Run P18 and run T30: make signoff from a clean checkout
+=======================================================
+
+``make signoff NUM_CORES=8`` ran from an empty build folder in a clean
+checkout of commit 326b0d4 (OpenROAD's antenna rounds after the repair's
+rerouting allow congestion), placed beside the locked limits, so that the
+sign-off command's lock check applies.
+
+The partition, run P18, ends ``SIGNOFF PASS clu_part: 30 passed``, the
+record matched, with run P17's figures to the last digit (setup +0.190 ns,
+hold +0.014 ns at fast, 70,702 placed cells without fill, 81.80 mW, drop
+0.281%). In the same checkout ``signoff run signoff/clu_part.toml
+--release`` (its own output folder, 6 threads) ends ``SIGNOFF PASS
+clu_part: 30 passed``, and ``make handoff-part`` ends ``HANDOFF PASS
+clu_part: 0 failed``.
+
+The top, run T30, passed its routing stage for the first time in this
+release. It repeated run T28 up to the repair (166 diodes in the first
+pass, 910 cells and 1,821 nets changed), and the detailed router then
+routed the changed nets to 0 violations. OpenROAD's antenna rounds after
+them, now allowing congestion, found 28, 2, 1, 1 and 1 violations and
+placed 32, 2, 1, 1 and 1 diodes; the sixth check found none. The second
+pass of the stricter reckoning found 22 gates at 180 or more (the worst
+201.9 on ``hold24667/A``), gave them 22 diodes in one round and then found
+none. The repair's own extraction read setup -0.060 ns, TNS -0.060 ns and
+hold -0.005 ns after the rerouting.
+
+The top's sign-off run inside ``make signoff`` ended ``SIGNOFF FAIL
+clu_top (not signed off): 30 passed; failed: slack``, the record matched:
+
+- setup -0.0598 ns at slow, in modes func and sum_only, on one endpoint:
+  ``u_binner/bin_coarse_hit[7]`` to ``u_coarse_hist/g_read[0].group_sum[20]``;
+- hold -0.0050 ns at slow (``u_event_ctrl/credit_head[6]`` to
+  ``g_credit[2].records[95]/SCD``, and -0.0008 ns on one more endpoint);
+- hold -0.0071 ns at fast on the input port path ``cell_data[39]`` to
+  ``u_cell_rx/rec_energy[19]`` (and -0.0013 ns from ``cell_data[26]``),
+  in every mode.
+
+Its other figures: power 433.2 mW (run T24: 432.0 mW), drop 0.737% on VDD
+(0.724%), port skew 0.257 ns (0.253 ns), 67,113 placed cells without fill,
+of which 1,826 antenna diodes and 4,013 hold cells (``scripts/cell_classes.py``
+on the final database). The setup miss and the slow hold misses are the
+ones that the repair's extraction read; the repair runs once, and its
+rerouting of 1,821 nets moved them. ``make signoff`` went on to its own
+checks: scan shift passed through the partition's 4 chains and, on run
+T30's netlist, the top's 20 (``SCAN PASS`` both). ``make signoff`` was
+stopped during the top's scan shift, which ran on to its end, since its
+top would not be signed off; the other own checks ran on the repaired top
+below.
+
+Run T31: the ECO stage on run T30
+=================================
+
+The misses were left to a scripted ECO stage on the finished top
+(``make top-eco``, ``flow/clu_top/eco_stage.tcl``, commit d233a61): a copy
+of run T30's ``6_1_fill.odb`` as variant ``eco``; the wiring extracted from
+a copy in a process of its own, scaled at each corner as sign-off scales
+it; ``repair_timing`` for setup and hold to the route stage's margins of
+0.05 ns; new and resized cells legalised alone; the changed nets' wires
+destroyed and routed again with congestion allowed; OpenROAD's antenna
+rounds and the stricter diode rounds as in the route stage; fill; and the
+flow's final report and GDS steps. Nothing is extracted in the session
+that writes the database, so the router's patches stay.
+
+The stage resized 3 cells, swapped the pins of one and inserted 49 hold
+buffers (73 cells, 146 nets), then placed 2 diodes in OpenROAD's rounds
+and 2 in the stricter ones (the worst 190.0 on ``hold25053/A``). Its
+extraction after the repair read setup +0.058 ns and hold 0.000 ns.
+``signoff run signoff/clu_top.toml -D variant=eco`` (own output folder)
+ended ``SIGNOFF FAIL clu_top (not signed off): 30 passed; failed:
+slack``, routing and drc among the passes: setup +0.0735 ns, slow hold
+met, but hold at fast -0.0075 ns from ``cell_data[39]`` and -0.0016 ns from
+``cell_data[26]``, in every mode. The stricter antenna deck on run T31's
+merged layout (``make antenna-strict`` on variant ``eco``, 4 threads)::
+
+    INFO 31 rules in the report
+    ANTENNA PASS: no item in any rule
+
+Cause of the fast-corner miss: the input ports' budgets count from the
+register nearest the mean clock arrival (``at_mean_arrival``), which the
+SDC picks when it is read. Sign-off reads it at one corner at a time on
+the final wiring and picked ``u_event_ctrl/g_credit[2].records[350]`` at
+fast; the flow's ``6_1_fill.sdc`` holds the pick made on the global
+route's estimate, ``u_binner/bin_coarse_hit[23]``, and on it the stage read
+those two paths above 0.046 ns. From commit 0a800c1 the stage reads the
+SDC again on the extracted wiring, and the extraction after it.
+
+Run T32: the ECO stage with the SDC read again
+==============================================
+
+The same stage at commit 0a800c1 on run T30, as variant ``eco2``, in the
+same checkout. With the SDC read again its extraction read hold -0.024 ns
+before the repair (setup -0.060 ns); the pick in its two-corner session
+stayed ``u_binner/bin_coarse_hit[23]`` for ``clk`` (the register whose
+larger offset from the two corners' means is the smallest), so the pick
+itself did not change; which of the SDC's settings read anew moved the
+reading from -0.005 to -0.024 ns was not traced. It resized 2 cells, swapped the
+pins of one and inserted 49 hold buffers (82 cells, 164 nets), and placed
+4 diodes in OpenROAD's rounds and 2 in the stricter ones. Its extraction
+after the repair read setup +0.074 ns and hold 0.000 ns.
+
+``signoff run signoff/clu_top.toml -D variant=eco2`` (own output folder,
+5 threads) ends ``SIGNOFF PASS clu_top: 31 passed; not applicable: frozen,
+rebuilt, faults``, the lock and the record included (record figures within
+their 2%: setup +0.0735 ns against the recorded +0.0422, power 433.28 mW
+against 432.01, 456 excepted endpoints as recorded):
+
+======================================  ==============  ==============
+Figure (sign-off)                       T24             T32
+======================================  ==============  ==============
+setup slack, slow                       +0.042 ns       +0.0735 ns
+hold slack, all corners                 +0.039 ns       +0.00005 ns
+worst hold path                         \-              ``u_event_ctrl/position[5]``
+                                                        to ``entry_x[5]``, fast
+hold at slow                            \-              +0.0027 ns
+power (typ, workload window)            432.0 mW        433.3 mW
+static drop VDD, VDDP, VSS              0.724, 0.114,   0.738, 0.143,
+                                        0.384%          0.420%
+port skew (slow)                        0.253 ns        0.258 ns
+placed cells without fill               \- (a)          67,199
+of which antenna diodes                 \- (a)          1,832
+hold cells                              \- (a)          4,093
+======================================  ==============  ==============
+
+(a) Not taken from run T24 for this table. Run T32's counts are
+``scripts/cell_classes.py`` on its final database; run T30's were 67,113,
+1,826 and 4,013.
+
+The hold slack of +0.00005 ns at fast is met but carries no margin: the
+stage's hold repair, asked for 0.05 ns, left that endpoint at +0.0001 ns
+on its own extraction, and sign-off reads it 0.05 ps above zero. The
+route stage's repair and this stage both leave such endpoints where
+``repair_timing -hold`` stops; a repair that inserts a delay cell on the
+endpoint's own pin was not tried.
+
+Own checks on run T32 (variant ``eco2``, each in its own folder), from
+the same checkout:
+
+- clamp check: 90 of 95 output bits of every partition clamped, 5
+  unloaded; four-state run with unknown partition outputs: ``FOURSTATE
+  PASS``;
+- scan shift through the partition's 4 chains: ``SCAN PASS``; the ring
+  proof: ``PASS (proved; the cut pair fails as it should)``;
+- not ended at this commit: the stricter antenna deck, the top's scan
+  shift, flat timing, the extra DRC rules (``make top-drc-extra`` on
+  variant ``eco2``), ``signoff run signoff/clu_top.toml -D variant=eco2
+  --release`` and ``make handoff``.
