@@ -431,7 +431,16 @@ the same checkout:
   PASS``;
 - scan shift through the partition's 4 chains: ``SCAN PASS``; the ring
   proof: ``PASS (proved; the cut pair fails as it should)``;
-- not ended at this commit: the stricter antenna deck, the top's scan
-  shift, flat timing, the extra DRC rules (``make top-drc-extra`` on
-  variant ``eco2``), ``signoff run signoff/clu_top.toml -D variant=eco2
-  --release`` and ``make handoff``.
+- the stricter antenna deck on run T32's merged layout (``make
+  antenna-strict``, 3 threads): ``INFO 31 rules in the report``,
+  ``ANTENNA PASS: no item in any rule``;
+- flat timing on sign-off's exported netlists and parasitics of runs T32
+  and P18: ``FLAT PASS`` in every mode at slow and fast, setup +0.063 ns
+  (func, slow), hold +0.000 ns at fast (three decimals) and +0.003 ns at
+  slow, and the cut-parasitics input fails as it should;
+- not ended at this commit: the top's scan shift, the extra DRC rules
+  (``make top-drc-extra`` on variant ``eco2``), ``signoff run
+  signoff/clu_top.toml -D variant=eco2 --release`` and ``make handoff``.
+
+The picture of run T32's routed top is ``doc/img/clu_top_t32.png``,
+drawn by ``flow/clu_top/snapshot.tcl`` in ``make top-eco``.
