@@ -438,9 +438,18 @@ the same checkout:
   and P18: ``FLAT PASS`` in every mode at slow and fast, setup +0.063 ns
   (func, slow), hold +0.000 ns at fast (three decimals) and +0.003 ns at
   slow, and the cut-parasitics input fails as it should;
+- ``make handoff`` with run T32's database, its sign-off parasitics and
+  exported layout (``HANDOFF_TOP_DB``, ``HANDOFF_TOP_PARASITICS``,
+  ``HANDOFF_TOP_VIEW_DB``): ``HANDOFF PASS clu_part: 0 failed`` and
+  ``HANDOFF PASS clu_top: 0 failed``, with ``LEF antenna values on every
+  signal pin`` at both levels (the top's abstract: 299 inputs with
+  ``ANTENNAGATEAREA``, 312 outputs with ``ANTENNADIFFAREA``, 644 signal
+  pins; the partition's: 146 and 102), 65,420 nets in each top SPEF and a
+  mean clock-to-output of 2.104, 3.097 and 4.892 ns at fast, typical and
+  slow (release 1.0: 2.068, 3.042 and 4.797 ns);
 - not ended at this commit: the top's scan shift, the extra DRC rules
-  (``make top-drc-extra`` on variant ``eco2``), ``signoff run
-  signoff/clu_top.toml -D variant=eco2 --release`` and ``make handoff``.
+  (``make top-drc-extra`` on variant ``eco2``) and ``signoff run
+  signoff/clu_top.toml -D variant=eco2 --release``.
 
 The picture of run T32's routed top is ``doc/img/clu_top_t32.png``,
 drawn by ``flow/clu_top/snapshot.tcl`` in ``make top-eco``.
