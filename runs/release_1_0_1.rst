@@ -447,9 +447,18 @@ the same checkout:
   pins; the partition's: 146 and 102), 65,420 nets in each top SPEF and a
   mean clock-to-output of 2.104, 3.097 and 4.892 ns at fast, typical and
   slow (release 1.0: 2.068, 3.042 and 4.797 ns);
-- not ended at this commit: the top's scan shift, the extra DRC rules
-  (``make top-drc-extra`` on variant ``eco2``) and ``signoff run
-  signoff/clu_top.toml -D variant=eco2 --release``.
+- ``signoff run signoff/clu_top.toml -D variant=eco2 --release`` (own
+  output folder, 5 threads): ``SIGNOFF PASS clu_top: 31 passed; not
+  applicable: frozen, rebuilt, faults``, with the partition's release run
+  of run P18 beside it;
+- not ended at this commit: the top's scan shift on run T32's netlist (its
+  chain tracing passed: ``CHAINS PASS``, 32,427 of 32,427 scan flops on a
+  chain) and the extra DRC rules (``make top-drc-extra`` on variant
+  ``eco2``, 5 cores).
+
+CI (``.ci/run`` in a clean clone of commit ee5a0d5, empty HOME, 4 cores)
+passed in about 12 minutes, after the Makefile and the top's sign-off
+configuration moved to variant ``eco``.
 
 The picture of run T32's routed top is ``doc/img/clu_top_t32.png``,
 drawn by ``flow/clu_top/snapshot.tcl`` in ``make top-eco``.
