@@ -454,8 +454,10 @@ the same checkout:
 - scan shift through the top's 20 chains on run T32's netlist (32,427 of
   32,427 scan flops on a chain, 6,762 shift cycles): ``SCAN PASS``;
 - not ended at this commit: the extra DRC rules (``make top-drc-extra`` on
-  variant ``eco2``, 5 cores). Of its eight decks six had ended, with one
-  marker in all: M3.d (Metal3 area under 0.144 um2) on the polygon
+  variant ``eco2``, 5 cores). Seven of its eight deck parts had ended (all
+  but ``extra0``, the seal, well, implant, contact and device rules), among them ``extra5``,
+  which holds the slit rules: no Slt.c.TM2 marker is left on the 30 um
+  buses. They give one marker in all: M3.d (Metal3 area under 0.144 um2) on the polygon
   x = 1,115.52 to 1,116.09 um, y = 1,091.06 to 1,091.26 um, which lies
   inside ``u_part2``, 1.2 um from its edge. In the partition's own GDS that
   Metal3 is the router's patch rectangle (``RECT ( 0 -100 570 100 )`` at
