@@ -543,12 +543,12 @@ repaired top            the repair of the finished top (``make top-eco``, varian
                         release 1.0's layouts. Run T19's repaired top, which
                         extracted in its own session, lost the router's patch
                         rectangles and failed the routing check.
-top DRC rules           the top's sign-off runs the kit's main rules only (590      T24, T26
-                        rules); the extra rules ran once on run T26 (``make
-                        top-drc-extra``, 5,695 s) and found 22 Slt.c.TM2
-                        markers on the 40 um VSS and VDDP edge buses, 30 um
-                        wide in the flow since, which changes the tap centres
-                        of section 3.1 for the next release
+top DRC rules           the top's sign-off runs the kit's main rules only (590      T24, T26, T32
+                        rules); the extra rules found 22 Slt.c.TM2 markers on
+                        run T26's 40 um VSS and VDDP edge buses (``make
+                        top-drc-extra``, 5,695 s), and pass on run T32's 30 um
+                        buses (862 rules, 5,888 s), which change the tap
+                        centres of section 3.1 for the next release
 fitted parasitics       the flow's layer parasitics were fitted to run T7's         T7
                         extraction at the slow corner, and the fast corner uses
                         the same values until the repair on the extracted

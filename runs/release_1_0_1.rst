@@ -453,23 +453,20 @@ the same checkout:
   of run P18 beside it;
 - scan shift through the top's 20 chains on run T32's netlist (32,427 of
   32,427 scan flops on a chain, 6,762 shift cycles): ``SCAN PASS``;
-- not ended at this commit: the extra DRC rules (``make top-drc-extra`` on
-  variant ``eco2``, 5 cores). Seven of its eight deck parts had ended (all
-  but ``extra0``, the seal, well, implant, contact and device rules), among them ``extra5``,
-  which holds the slit rules: no Slt.c.TM2 marker is left on the 30 um
-  buses. They give one marker in all: M3.d (Metal3 area under 0.144 um2) on the polygon
-  x = 1,115.52 to 1,116.09 um, y = 1,091.06 to 1,091.26 um, which lies
-  inside ``u_part2``, 1.2 um from its edge. In the partition's own GDS that
-  Metal3 is the router's patch rectangle (``RECT ( 0 -100 570 100 )`` at
-  the ``Via2_YX``/``Via3_XY`` stack on input ``wr_data[29]``) merged with
-  the ``Via3_XY`` cell's Metal3 enclosure, and the partition's own drc,
-  with the main and extra rules (862 rules, run P18), passes. In the GDS
-  that the top's run checks (``drc/checked.gds``), the partition is a
-  black box of which only a band of metal at its edge stays: the patch
-  stays but the via cells do not, so the patch stands alone at 0.114 um2.
-  The marker comes from the sign-off command's black-box band; in the
-  partition's own layout the shape passes the kit's deck (pending row
-  top_drc_extra).
+- the extra DRC rules (``make top-drc-extra`` on variant ``eco2``, 5
+  cores): ``PASS  drc  3 of 3 items passed, 5888 s``, 862 rules, with the
+  notes that the partition is a black box (passed in its own run) and that
+  density was not checked. No Slt.c.TM2 marker is left on the 30 um edge
+  buses. One raw marker stands in the deck's output, M3.d (Metal3 area
+  under 0.144 um2) on x = 1,115.52 to 1,116.09 um, y = 1,091.06 to
+  1,091.26 um, inside ``u_part2`` 1.2 um from its edge: in the GDS that
+  the top's run checks, the black-boxed partition keeps a band of metal at
+  its edge but not its via cells, so the router's patch rectangle at the
+  ``Via2_YX``/``Via3_XY`` stack on input ``wr_data[29]`` stands alone at
+  0.114 um2, where in the partition's own GDS it merges with the
+  ``Via3_XY`` enclosure. The command does not count that marker, being
+  inside the black box, and the partition's own drc, with the main and
+  extra rules (862 rules, run P18), passes on the shape.
 
 CI (``.ci/run`` in a clean clone of commit ee5a0d5, empty HOME, 4 cores)
 passed in about 12 minutes, after the Makefile and the top's sign-off
