@@ -60,22 +60,54 @@ ci-top:
 # ============================================================
 
 # Each step runs even when an earlier sign-off run fails, so that one pass
-# shows every miss; the target fails if any step failed.
-.PHONY: signoff
+# shows every miss; the target fails if any step failed. Once the top's
+# layout exists, the top's sign-off run and the own checks run side by side
+# (signoff-checks below); flat timing reads the top's sign-off netlist and
+# parasitics, and the stricter antenna deck waits for that run to keep the
+# cores within bounds.
+.PHONY: signoff signoff-checks
 signoff:
 	@status=0; \
 	step() { echo "== $$*"; "$$@" || { echo "== failed: $$*"; status=1; }; }; \
+	rm -rf $(SIGNOFF_STEP_DIR); \
 	step $(MAKE) part-final; \
 	step signoff run signoff/clu_part.toml -j $(NUM_CORES); \
 	step $(MAKE) part-views PART_SPEF_DIR=$(BUILD)/signoff/clu_part/parasitics; \
 	step $(MAKE) top-route; \
 	step $(MAKE) top-eco; \
-	step signoff run signoff/clu_top.toml -j $(NUM_CORES); \
-	step $(MAKE) scan-sim SCAN_LEVEL=part; \
-	step $(MAKE) scan-sim SCAN_LEVEL=top; \
-	step $(MAKE) clamp-check; \
-	step $(MAKE) fourstate FOURSTATE_NETLIST=$(abspath $(BUILD))/clu_top/results/ihp-sg13g2/clu_top/eco/6_final.v; \
-	step $(MAKE) flat-timing; \
-	step $(MAKE) antenna-strict; \
-	step $(MAKE) ring-select-proof; \
+	step $(MAKE) -j 6 -O signoff-checks; \
 	exit $$status
+
+# Every step records its exit status and returns success, so that a failing
+# step neither stops the others nor the steps that wait for it;
+# signoff-checks then fails for each step that failed.
+SIGNOFF_STEP_DIR := $(BUILD)/signoff_steps
+SIGNOFF_STEPS    := top-run scan-part scan-top clamps fourstate flat antennas ring
+signoff_step      = @mkdir -p $(SIGNOFF_STEP_DIR); echo "== $(2)"; $(2); status=$$?; \
+                    echo $$status > $(SIGNOFF_STEP_DIR)/$(1); \
+                    test $$status -eq 0 || echo "== failed: $(2)"
+
+.PHONY: $(SIGNOFF_STEPS:%=signoff-%)
+signoff-checks: $(SIGNOFF_STEPS:%=signoff-%)
+	@failed=0; for step in $(SIGNOFF_STEPS); do \
+	  test "$$(cat $(SIGNOFF_STEP_DIR)/$$step 2>/dev/null)" = 0 \
+	    || { echo "== failed: signoff-$$step"; failed=1; }; \
+	done; exit $$failed
+
+signoff-top-run:
+	$(call signoff_step,top-run,signoff run signoff/clu_top.toml -j $(NUM_CORES))
+signoff-scan-part: $(CHECKS_QDELAY)
+	$(call signoff_step,scan-part,$(MAKE) scan-sim SCAN_LEVEL=part)
+signoff-scan-top: $(CHECKS_QDELAY)
+	$(call signoff_step,scan-top,$(MAKE) scan-sim SCAN_LEVEL=top)
+signoff-clamps:
+	$(call signoff_step,clamps,$(MAKE) clamp-check)
+signoff-fourstate: $(CHECKS_QDELAY)
+	$(call signoff_step,fourstate,$(MAKE) fourstate \
+	  FOURSTATE_NETLIST=$(abspath $(BUILD))/clu_top/results/ihp-sg13g2/clu_top/eco/6_final.v)
+signoff-flat: signoff-top-run
+	$(call signoff_step,flat,$(MAKE) flat-timing)
+signoff-antennas: signoff-top-run
+	$(call signoff_step,antennas,$(MAKE) antenna-strict)
+signoff-ring:
+	$(call signoff_step,ring,$(MAKE) ring-select-proof)
