@@ -417,11 +417,25 @@ hold cells                              \- (a)          4,093
 1,826 and 4,013.
 
 The hold slack of +0.00005 ns at fast is met but carries no margin: the
-stage's hold repair, asked for 0.05 ns, left that endpoint at +0.0001 ns
-on its own extraction, and sign-off reads it 0.05 ps above zero. The
-route stage's repair and this stage both leave such endpoints where
-``repair_timing -hold`` stops; a repair that inserts a delay cell on the
-endpoint's own pin was not tried.
+stage's hold repair, asked for 0.05 ns, ended with its worst hold at
++0.050 ns, and its extraction after rerouting read that endpoint at
+0.000 ns, as sign-off does (0.05 ps above zero).
+
+A probe found why. It ran the stage's first part (load, extraction, SDC,
+setup and hold repair, no routing) on run T30's finished top again, as
+variant ``probe`` in the same checkout, with ``report_checks -path_delay
+min -corner fast`` to ``u_event_ctrl/entry_x[5]`` before and after each
+repair (log ``6_probe.log``). Before the hold repair the path read
++0.0024 ns, with 0.064 pF on the net ``u_event_ctrl/position[5]`` from the
+extraction (sign-off on run T30: +0.0024 ns). After it the same path read
++0.068 ns, with 0.0998 pF on that net: the repair had left the net on a
+placement estimate in place of its extracted parasitics, so it counted
+the endpoint as met and did not buffer it. Run T32's final netlist has the
+net as before, with the same four pins and the same wire (132.8 um for the
+capture clock's leaf net, unchanged), so its extraction reads the old
+0.064 pF again and the slack goes back to zero. A hold repair that reads
+the extraction again for the nets it left unchanged, and then repairs
+once more, would see such endpoints; it was not tried in this release.
 
 Own checks on run T32 (variant ``eco2``, each in its own folder), from
 the same checkout:
