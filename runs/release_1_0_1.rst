@@ -437,6 +437,17 @@ capture clock's leaf net, unchanged), so its extraction reads the old
 the extraction again for the nets it left unchanged, and then repairs
 once more, would see such endpoints; it was not tried in this release.
 
+A second pass of the stage over run T32's own output (variant ``eco3``,
+the unchanged script on a copy of run T32's ``6_1_fill.odb``) stopped
+before it changed anything: ``[ERROR EST-0104] inconsistent parasitics
+state`` in ``repair_timing -hold`` when its setup repair found no
+violation, and in ``repair_timing -setup`` itself when asked for a setup
+margin of 0.1 ns. OpenROAD raises that error when a repair starts while
+nets wait for their parasitics to be updated; which of the stage's steps
+before the repair leaves them so on that input was not traced. The stage
+has so far run only on a top with setup misses (runs T31 and T32), and a
+top that reaches it with none may stop there in the same way.
+
 Own checks on run T32 (variant ``eco2``, each in its own folder), from
 the same checkout:
 
