@@ -35,6 +35,7 @@ P14    sign-off, PASS          names             +0.086      0          +0.014  
 P16    sign-off, PASS          names             +0.086      0          +0.014     0          0       make signoff, clean       top_closure
 P17    sign-off, PASS          names             +0.190      0          +0.014     0          0       gate diodes, clean        release_1_0_1
 P18    sign-off, PASS          names             +0.190      0          +0.014     0          0       also --release, clean     release_1_0_1
+P19    sign-off, PASS          names             +0.190      0          +0.014     0          0       release 1.0.1, = P18      release_1_0_1
 =====  ======================  ================  ==========  =========  =========  =========  ======  ========================  ====================
 
 The top's runs are given in the following table.
@@ -74,6 +75,7 @@ T29    detailed route, stop    signed-off P17    -0.062 (e)    -0.097     -0.202
 T30    GDS, sign-off, fail     signed-off P18    -0.060 (s)    -0.060     -0.007     0           0       make signoff, clean       release_1_0_1
 T31    ECO stage, sign-off     signed-off P18    +0.074 (s)    0          -0.007     0           0       variant eco, T30          release_1_0_1
 T32    ECO stage, sign-off     signed-off P18    +0.074 (s)    0          +0.000     0           0       variant eco2, PASS        release_1_0_1
+T33    ECO stage, sign-off     signed-off P19    +0.051 (s)    0          +0.002     0           0       release 1.0.1, PASS       release_1_0_1
 =====  ======================  ================  ============  =========  =========  ==========  ======  ========================  ==================
 
 Run T4 was stopped during the router's overflow-removal passes (21 of 30)

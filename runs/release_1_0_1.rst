@@ -499,3 +499,84 @@ configuration moved to variant ``eco``.
 
 The picture of run T32's routed top is ``doc/img/clu_top_t32.png``,
 drawn by ``flow/clu_top/snapshot.tcl`` in ``make top-eco``.
+
+Release runs P19 and T33: make signoff from a clean checkout
+=============================================================
+
+``make signoff NUM_CORES=8`` ran from an empty build folder in a clean
+clone of commit 5d6e3f6 placed beside the locked limits (so the lock check
+applies), with an empty HOME. That commit runs the ECO stage inside ``make
+signoff`` and the top's sign-off run beside the own checks (target
+``signoff-checks``). Every step ended with success, and ``make signoff``
+with it:
+
+- partition (run P19): ``SIGNOFF PASS clu_part: 30 passed; not
+  applicable: frozen, rebuilt, levels, faults``. Its netlist, DEF, SDC and
+  timing views are byte-equal to run P18's, so its figures are run P18's:
+  setup +0.190 ns, hold +0.014 ns, 70,702 placed cells, 81.80 mW, drop
+  0.281%;
+- top (run T33, variant ``eco``): ``SIGNOFF PASS clu_top: 31 passed; not
+  applicable: frozen, rebuilt, faults``, the lock and the record included;
+- own checks, each step's exit status 0: scan shift through the
+  partition's 4 chains and the top's 20 (``SCAN PASS`` twice), clamp check
+  (90 of 95 output bits of every partition clamped, 5 unloaded), four-state
+  run (``FOURSTATE PASS``), ring proof (``PASS (proved; the cut pair fails
+  as it should)``), flat timing in every mode at slow and fast (``FLAT
+  PASS`` in each; setup +0.051 ns at func slow, hold +0.002 ns at fast),
+  and the stricter antenna deck on run T33's merged layout: ``INFO 31 rules
+  in the report``, ``ANTENNA PASS: no item in any rule``.
+
+Run T33 is not byte-equal to run T30 and run T32. Its route stage matched
+run T30's log line for line up to the end of the repair (910 cells,
+1,821 nets, the same slacks), but the incremental global routing of the
+changed nets that follows, with congestion allowed, gave 598,104 route
+guides where run T30's gave 598,108, and from there the detailed routing
+and the antenna rounds differ (26 and 1 diodes in OpenROAD's first rounds
+after the repair against 32, 2, 1 and 1; 18 diodes in the stricter rounds
+against 22). The same commit's code, the same thread count and the same
+inputs gave two results, so this stage does not repeat exactly; its cause
+inside the incremental global router was not traced.
+
+The ECO stage on run T33's routed top read setup -0.058 ns and hold
+-0.019 ns on its extraction before the repair; it resized 1 cell, swapped
+the pins of one and inserted 59 hold buffers (85 cells, 170 nets), placed
+5 diodes in OpenROAD's rounds and 1 in the stricter ones, and its
+extraction after the repair read setup +0.051 ns and hold +0.002 ns.
+
+======================================  ==============  ==============
+Figure (sign-off)                       T32             T33 (release)
+======================================  ==============  ==============
+setup slack, slow                       +0.0735 ns      +0.0512 ns
+hold slack, fast                        +0.00005 ns     +0.0017 ns
+hold slack, slow                        +0.0027 ns      +0.0078 ns
+power (typ, workload window)            433.3 mW        433.3 mW
+static drop VDD, VDDP, VSS              0.738, 0.143,   0.738, 0.143,
+                                        0.420%          0.420%
+port skew (slow)                        0.258 ns        0.258 ns
+placed cells without fill               67,199          67,189
+of which antenna diodes                 1,832           1,818
+hold cells                              4,093           4,097
+logic cells (command's count)           37,296          37,296
+======================================  ==============  ==============
+
+Run T33's cell counts are ``scripts/cell_classes.py`` on its final
+database; its logic cells by that script are 37,276, where the sign-off
+command counts 37,296 (the difference is explained in the README's
+status). Its hold at fast, +0.0017 ns, is met with little margin; the
+cause found by the probe above (a net left on a placement estimate in the
+hold repair) applies to this stage as well.
+
+The extra DRC rules on run T33's layout (``make top-drc-extra``, 4 cores,
+own folder): ``PASS  drc  3 of 3 items passed, 5100 s``, with the notes
+that the partition is a black box (passed in its own run) and that
+density was not checked.
+
+``signoff run signoff/clu_part.toml --release`` on run P19 (own output
+folder, 4 threads): ``SIGNOFF PASS clu_part: 30 passed; not applicable:
+frozen, rebuilt, levels, faults``. ``make handoff-part`` on run P19:
+``HANDOFF PASS clu_part: 0 failed``, with ``LEF antenna values on every
+signal pin`` and a mean clock-to-output of 1.039, 1.499 and 2.317 ns at
+fast, typical and slow.
+
+The picture of run T33's routed top is ``doc/img/clu_top_t33.png``, drawn
+by ``flow/clu_top/snapshot.tcl`` in ``make top-eco``.
