@@ -520,7 +520,7 @@ were built (section 7).
 ======================  ==========================================================  ======================
 Item                    State                                                       Run
 ======================  ==========================================================  ======================
-antennas across the     the stricter antenna deck on the top's merged layout        T24 own check, T27
+antennas across the     the stricter antenna deck on the top's merged layout        T24, T27, T33
 partition edge          (``make antenna-strict``) reports 23 gate shapes on 11
                         pins over the ratio of 200 on run T24, the worst at 236.3
                         on a clamp gate at ``u_part3``'s pin edge whose driver
@@ -529,9 +529,10 @@ partition edge          (``make antenna-strict``) reports 23 gate shapes on 11
                         their long wires. The flow's diode rounds after routing
                         (``strict_diodes.tcl``) cleared all of them on run T26's
                         top (probe run T27, ``ANTENNA PASS``) and, in the flow,
-                        on run T31's repaired top (``ANTENNA PASS``); the
-                        layouts of this datasheet are release 1.0's, without
-                        them.
+                        on run T31's repaired top (``ANTENNA PASS``), and on
+                        release 1.0.1's top, run T33 (``ANTENNA PASS: no item
+                        in any rule``). Figures of this datasheet that name
+                        runs T24 and P10 are release 1.0's.
 repaired top            the repair of the finished top (``make top-eco``, variant     T30, T31, T32
                         ``eco``) now extracts copies in a process of their own
                         and reads the SDC again on the extracted wiring; on

@@ -578,5 +578,14 @@ frozen, rebuilt, levels, faults``. ``make handoff-part`` on run P19:
 signal pin`` and a mean clock-to-output of 1.039, 1.499 and 2.317 ns at
 fast, typical and slow.
 
+``make handoff`` on runs P19 and T33, in the same checkout, with the
+sign-off parasitics of both: ``HANDOFF PASS clu_part: 0 failed`` and
+``HANDOFF PASS clu_top: 0 failed``, with ``LEF antenna values on every
+signal pin`` at both levels (the top's abstract: 299 inputs with
+``ANTENNAGATEAREA``, gate area 0.1092 to 2.9016 um2, 33 unread inputs
+with a comment, 312 outputs with ``ANTENNADIFFAREA``, 644 signal pins),
+65,424 nets in each top SPEF and a mean clock-to-output of 2.103, 3.095
+and 4.889 ns at fast, typical and slow.
+
 The picture of run T33's routed top is ``doc/img/clu_top_t33.png``, drawn
 by ``flow/clu_top/snapshot.tcl`` in ``make top-eco``.
