@@ -578,6 +578,10 @@ frozen, rebuilt, levels, faults``. ``make handoff-part`` on run P19:
 signal pin`` and a mean clock-to-output of 1.039, 1.499 and 2.317 ns at
 fast, typical and slow.
 
+``signoff run signoff/clu_top.toml --release`` on run T33 (own output
+folder, 9 threads, beside the hand-off): ``SIGNOFF PASS clu_top: 31
+passed; not applicable: frozen, rebuilt, faults``.
+
 ``make handoff`` on runs P19 and T33, in the same checkout, with the
 sign-off parasitics of both: ``HANDOFF PASS clu_part: 0 failed`` and
 ``HANDOFF PASS clu_top: 0 failed``, with ``LEF antenna values on every
