@@ -180,19 +180,20 @@ specification's shares of its 1.6% at full load.
 ====================  =====================  ========  ==========================
 Supply and level      Worst drop             Limit     Run
 ====================  =====================  ========  ==========================
-VDD, top              0.724% (8.68 mV)       1.0%      T24
-VDDP, top             0.114% (1.36 mV)       1.0%      T24
-VSS, top              0.384% (4.61 mV)       1.0%      T24
+VDD, top              0.738% (8.85 mV)       1.0%      T33
+VDDP, top             0.143% (1.71 mV)       1.0%      T33
+VSS, top              0.420% (5.04 mV)       1.0%      T33
 VDD, inside the       0.264% (3.17 mV)       0.6%      P10
 partition
 VSS, inside the       0.281% (3.37 mV)       0.6%      P10
 partition
 ====================  =====================  ========  ==========================
 
-The worst VDD drop of the top lies at a clock buffer in the spine
-(``clkbuf_leaf_52_u_event_ctrl/credit_clk[2]``), the worst VSS drop at an
-antenna diode in the spine (``ANTENNA_56``) and the worst VDDP drop at
-``u_part3``.
+In run T33 (release 1.0.1) the worst VDD drop of the top lies at a clock
+buffer in the spine (``clkbuf_leaf_30_u_event_ctrl/credit_clk[2]``), the
+worst VSS drop at a clock delay buffer (``delaybuf_160_clk``) and the
+worst VDDP drop at ``u_part3``. Release 1.0's run T24 read 0.724, 0.114
+and 0.384%.
 
 4 Timing views and modes
 ========================
