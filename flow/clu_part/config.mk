@@ -85,7 +85,12 @@ export PRE_DETAIL_PLACE_TCL = $(PART_FLOW_DIR)/detail_place.tcl
 # Liberty's fanout limit of 8 binds the tree too.
 export CTS_CLUSTER_SIZE     = 8
 export CTS_BUF_DISTANCE     = 100
-export HOLD_SLACK_MARGIN    = 0.03
+# Hold is repaired to 0.05 ns over the 50 ps uncertainty. At 0.03 ns run
+# P19 came to sign-off with +0.0138 ns at the fast corner, on the SRAM
+# address path g_lane[1].u_sram.b_address_q[0] to u_macro/B_ADDR[0], and
+# flat timing reads a block's inner hold a few ps worse than the block
+# alone, which left the top's flat reading no margin of 0.02 ns.
+export HOLD_SLACK_MARGIN    = 0.05
 export SETUP_SLACK_MARGIN   = 0.05
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_SNAPSHOTS        = 1

@@ -172,10 +172,28 @@ TOP_ECO ?= 1
 ifeq ($(TOP_ECO),1)
 export POST_DETAIL_ROUTE_TCL   = $(TOP_FLOW)/eco.tcl
 endif
+# Database slots for the cells and nets that the route and ECO stages add,
+# made before the detailed router's threads run, so that the incremental
+# global routing visits the new nets in the same order in every run
+# (reserve.tcl). Run T33's route stage added 211 diodes in its first antenna
+# repair alone, before the diodes of the stricter deck and the repair's cells.
+export PRE_DETAIL_ROUTE_TCL    = $(TOP_FLOW)/reserve.tcl
+export TOP_RESERVE_SLOTS       = 8192
+export TOP_RESERVE_MASTER      = sg13g2_buf_1
 export ECO_C_SLOW              = 1.12
 export ECO_C_FAST              = 0.88
 export ECO_SETUP_MARGIN        = 0.05
 export ECO_HOLD_MARGIN         = 0.05
+# The ECO stage (eco_stage.tcl) repairs, routes and extracts in rounds, and
+# repairs hold in passes within a round, each judged on the extraction with
+# the unchanged nets' parasitics read back; both counts are fixed so that
+# the stage always ends
+export ECO_ROUNDS              = 2
+export ECO_HOLD_PASSES         = 2
+# Hold endpoints that the hold repair leaves under its margin on the
+# extracted wiring get a cell of their own at the endpoint's pin, the
+# smallest of these that meets the margin without a setup miss
+export ECO_HOLD_CELLS          = sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 
 # Diodes for the kit's stricter antenna deck (strict_diodes.tcl): each gate
 # whose ratio, reckoned as that deck counts it by scripts/strict_antenna.py,
@@ -204,5 +222,5 @@ $(TOP_STAGE_RESULTS)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLA
 $(TOP_STAGE_RESULTS)/4_1_cts.odb: $(POST_CTS_TCL) $(TOP_FLOW)/clock_moves.tcl
 $(TOP_STAGE_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) $(FASTROUTE_TCL) \
   $(TOP_FLOW)/net_names.tcl $(TOP_FLOW)/clock_moves.tcl $(TOP_FLOW)/clamp_hold.tcl
-$(TOP_STAGE_RESULTS)/5_2_route.odb: $(POST_DETAIL_ROUTE_TCL) $(TOP_FLOW)/eco_repair.tcl $(TOP_FLOW)/clamp_hold.tcl \
+$(TOP_STAGE_RESULTS)/5_2_route.odb: $(PRE_DETAIL_ROUTE_TCL) $(POST_DETAIL_ROUTE_TCL) $(TOP_FLOW)/eco_repair.tcl $(TOP_FLOW)/clamp_hold.tcl \
   $(TOP_FLOW)/strict_diodes.tcl $(PROJECT_ROOT)/scripts/strict_antenna.py

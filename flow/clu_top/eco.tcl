@@ -27,11 +27,19 @@ dict for {name net} $changed {
   }
 }
 utl::info FLW 989 "Nets routed again after the repair: [dict size $changed]."
+reserve_check "Route stage's repair"
+if {[info exists ::env(TOP_ROUTE_PROBE)] && $::env(TOP_ROUTE_PROBE) ne ""} {
+  source [file join [file dirname [info script]] route_probe.tcl]
+  route_probe_before $changed
+}
 
 # Incremental routing can't move the nets that it keeps, and in run T28 the
 # 1,821 changed nets ended with congestion (GRT-0116), which stopped the
 # stage; the detailed router clears what is left.
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+if {[info exists ::env(TOP_ROUTE_PROBE)] && $::env(TOP_ROUTE_PROBE) ne ""} {
+  route_probe_after
+}
 
 # OpenROAD's antenna repair below routes its diodes' nets with an
 # incremental global routing of its own. Without -allow_congestion that

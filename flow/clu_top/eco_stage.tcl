@@ -14,6 +14,17 @@
 # top's extracted wiring, and then gives the rerouted nets the same antenna
 # and diode rounds as the route stage.
 #
+# The stage works in rounds (ECO_ROUNDS at most). Each round judges every
+# endpoint on extracted wiring, repairs setup, then hold in passes
+# (ECO_HOLD_PASSES at most), routes the changed nets and extracts the
+# result, which the next round judges. Between passes, every net that the
+# repair did not change gets its extracted parasitics back: in run T32 the
+# setup repair had touched and restored the driver of
+# u_event_ctrl/position[5], which the hold repair then read on a placement
+# estimate of 0.100 pF (+0.068 ns) where the extraction gave 0.064 pF
+# (+0.0024 ns), so the path kept no margin. A round that finds nothing
+# under the margins ends the stage.
+#
 # OpenRCX rewrites the wires that it extracts and drops the router's patch
 # rectangles (record of run T23), so the repaired top of run T19, extracted
 # in this session before it was written, failed sign-off's routing check on
@@ -21,8 +32,18 @@
 # wiring is extracted from copies in a process of their own.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
+# Slots for the repair's cells and nets, before any multithreaded step, so
+# that the incremental routing visits them in the same order in every run
+source [file join [file dirname [info script]] reserve.tcl]
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
+
+# The fillers go before any parasitics are estimated. Removed after the
+# estimate, they leave the estimator with edits that it has not seen, and
+# the first repair that moves a cell stops with EST-0104 (inconsistent
+# parasitics state): so the stage stopped when run on its own output, where
+# its setup repair had endpoints to work on.
+remove_fillers
 
 # ------------------------------------------------------------
 # Parasitics
@@ -67,16 +88,109 @@ proc eco_stage_extract {stem} {
     set handle [open $scaled w]
     puts -nonewline $handle [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
     close $handle
-    read_spef -corner $corner $scaled
   }
+  unset text
   set ::eco_stage_spefs $stem
+  eco_stage_snapshot
+}
+
+# The cells and nets as the last extraction saw them
+proc eco_stage_snapshot {} {
+  set block [ord::get_db_block]
+  set ::eco_cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set ::eco_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  set ::eco_pins [dict create]
+  foreach net [$block getNets] {
+    dict set ::eco_pins [$net getName] [llength [$net getITerms]]
+  }
+}
+
+# Nets changed since the last extraction. For the wiring: every net of a
+# cell that is new, resized or moved, and every net whose pins changed;
+# these are routed again. For the parasitics a resized cell keeps its nets'
+# extracted wires until they are routed again, so only new and moved cells
+# count there.
+proc eco_stage_changed {what} {
+  set block [ord::get_db_block]
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $::eco_cells $name]} {
+      set before [dict get $::eco_cells $name]
+      if {$before eq $now} continue
+      if {$what eq "parasitics" && [lrange $before 1 2] eq [lrange $now 1 2]} continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set name [$net getName]
+    if {![dict exists $::eco_pins $name] || [dict get $::eco_pins $name] != [llength [$net getITerms]]} {
+      dict set changed $name $net
+    }
+  }
+  return $changed
+}
+
+# Every net estimated from the placement, which also settles the
+# estimator's pending edits (EST-0104 otherwise), then the last extraction
+# read over every net that the repair has not changed since. read_spef
+# drops the parasitics of every net that its file leaves out (a net left
+# out read 0 pF of wire afterwards), so the changed nets are then estimated
+# from the placement one by one, and keep that estimate until they are
+# routed and extracted. The parasitics' source is set back to the
+# placement, which read_spef changes.
+set ::eco_stage_filter [file normalize [file join [file dirname [info script]] ../../scripts/spef_filter.py]]
+proc eco_stage_read {} {
+  set stem $::eco_stage_spefs
+  estimate_parasitics -placement
+  set changed [eco_stage_changed parasitics]
+  if {[dict size $changed] == 0} {
+    foreach corner {slow fast} {
+      read_spef -corner $corner $::env(RESULTS_DIR)/${stem}_$corner.spef
+    }
+  } else {
+    set list $::env(RESULTS_DIR)/${stem}_changed.txt
+    set handle [open $list w]
+    puts $handle [join [dict keys $changed] "\n"]
+    close $handle
+    foreach corner {slow fast} {
+      set kept $::env(RESULTS_DIR)/${stem}_${corner}_kept.spef
+      exec python3 $::eco_stage_filter \
+        $::env(RESULTS_DIR)/${stem}_$corner.spef $list $kept >@ stdout 2>@ stderr
+      read_spef -corner $corner $kept
+      file delete -force $kept
+    }
+    set missing 0
+    dict for {name net} $changed {
+      set sta_net [get_nets -quiet $name]
+      if {[llength $sta_net] != 1} {
+        incr missing
+        continue
+      }
+      est::estimate_parasitic_net $sta_net
+    }
+    if {$missing} {
+      utl::error FLW 964 "$missing changed nets not found in the timer, so not estimated."
+    }
+  }
+  est::set_parasitics_src placement
+  return [dict size $changed]
 }
 
 # New and resized cells' nets are estimated from the placement until they
 # are routed; every other net carries the extraction.
 source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
 eco_stage_extract 6_eco_before
+eco_stage_read
 
 # The port budgets count from the register nearest the mean clock arrival,
 # which the SDC picks when it is read. 6_1_fill.sdc holds the pick made on
@@ -91,13 +205,11 @@ eco_stage_extract 6_eco_before
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/${::eco_stage_spefs}_$corner.spef
-}
+eco_stage_read
 
 # The fanout count crashes this OpenSTA (CheckFanouts), so it is left out.
 proc eco_stage_report {label} {
-  utl::info FLW 952 [format "%s: setup %.3f ns, TNS %.3f ns, hold %.3f ns, slew %d, capacitance %d." \
+  utl::info FLW 952 [format "%s: setup %.4f ns, TNS %.3f ns, hold %.4f ns, slew %d, capacitance %d." \
     $label [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}] \
     [expr {[sta::worst_slack_cmd min] * 1e9}] [sta::max_slew_violation_count] \
     [sta::max_capacitance_violation_count]]
@@ -107,85 +219,7 @@ report_checks -path_delay max -group_path_count 5 -format end -digits 4
 report_checks -path_delay min -group_path_count 5 -format end -digits 4
 
 # ------------------------------------------------------------
-# Repair
-# ------------------------------------------------------------
-
-remove_fillers
-source [file join [file dirname [info script]] clamp_hold.tcl]
-
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-  dict set pins_before [$net getName] [llength [$net getITerms]]
-}
-
-# Setup and hold to the route stage's margins; slew and capacitance are
-# clean at sign-off, so repair_design is not run.
-global_route -start_incremental
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-
-# Only new and resized cells move in legalisation
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-utl::info FLW 953 "Placement violations after the repair: [check_placement -verbose]."
-
-set changed [dict create]
-set moved 0
-foreach inst [$block getInsts] {
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $cells_before [$inst getName]] && [dict get $cells_before [$inst getName]] eq $now} continue
-  incr moved
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set changed [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-  set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]} {
-    dict set changed $name $net
-  }
-}
-utl::info FLW 954 "Repair: $moved cells new, resized or moved; [dict size $changed] nets changed."
-eco_stage_report "Repaired, on the extracted wiring and the changed nets' estimates"
-dict for {name net} $changed {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-# As in the route stage (eco.tcl): the detailed router clears what
-# congestion the incremental routing leaves.
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-# Diodes need the holds off (ODB-0373)
-foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
-}
-foreach net [$block getNets] {
-  $net setDoNotTouch 0
-}
-
-# ------------------------------------------------------------
-# Routing, antennas and fill
+# Rounds of repair, routing and extraction
 # ------------------------------------------------------------
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt \
@@ -198,15 +232,107 @@ proc eco_stage_antenna_rounds {route_args} {
     incr rounds
   }
 }
-if {[dict size $changed]} {
+source [file join [file dirname [info script]] strict_diodes.tcl]
+# Diode names go on from the highest that the database holds, since the
+# stage may run on its own output
+foreach inst [$block getInsts] {
+  if {[regexp {^strict_diode_.*_([0-9]+)$} [$inst getName] -> index] && $index >= $::strict_index} {
+    set ::strict_index [expr {$index + 1}]
+  }
+}
+
+set setup_margin [expr {$::env(ECO_SETUP_MARGIN) * 1e-9}]
+set hold_margin  [expr {$::env(ECO_HOLD_MARGIN) * 1e-9}]
+set total_moved  0
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+  set setup [sta::worst_slack_cmd max]
+  set hold  [sta::worst_slack_cmd min]
+  if {$setup >= $setup_margin && $hold >= $hold_margin} {
+    utl::info FLW 959 "Round $round: setup and hold within the margins on the extracted wiring; no repair."
+    break
+  }
+
+  # The partitions' outputs and their loads are held again each round,
+  # since the diodes of the last round needed the hold off
+  source [file join [file dirname [info script]] clamp_hold.tcl]
+  global_route -start_incremental
+  if {$setup < $setup_margin} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+  }
+  for {set pass 1} {$pass <= $::env(ECO_HOLD_PASSES)} {incr pass} {
+    set estimated [eco_stage_read]
+    eco_stage_report "Round $round, hold pass $pass: extracted wiring, $estimated changed nets estimated"
+    if {[sta::worst_slack_cmd min] >= $hold_margin} break
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  }
+  set estimated [eco_stage_read]
+  eco_stage_report "Round $round, repaired: extracted wiring, $estimated changed nets estimated"
+
+  # Only new and resized cells move in legalisation
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::eco_cells $name] && [lindex [dict get $::eco_cells $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  utl::info FLW 953 "Round $round: placement violations after the repair: [check_placement -verbose]."
+
+  set changed [eco_stage_changed wiring]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::eco_cells $name]
+        || [dict get $::eco_cells $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      incr moved
+    }
+  }
+  incr total_moved $moved
+  utl::info FLW 954 "Round $round: $moved cells new, resized or moved; [dict size $changed] nets changed."
+  reserve_check "ECO stage, round $round"
+  dict for {name net} $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  # As in the route stage (eco.tcl): the detailed router clears what
+  # congestion the incremental routing leaves.
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
+
+  # Diodes need the holds off (ODB-0373)
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+  }
+  foreach net [$block getNets] {
+    $net setDoNotTouch 0
+  }
+  if {[dict size $changed] == 0} {
+    utl::info FLW 959 "Round $round: nothing to route again."
+    break
+  }
+
   detailed_route {*}$route_args
   eco_stage_antenna_rounds $route_args
   # The gates that the kit's stricter antenna deck would flag
-  source [file join [file dirname [info script]] strict_diodes.tcl]
-  if {[strict_diode_rounds eco $::env(STRICT_ANTENNA_ROUNDS)]} {
+  if {[strict_diode_rounds eco$round $::env(STRICT_ANTENNA_ROUNDS)]} {
     eco_stage_antenna_rounds $route_args
   }
+
+  # The routed round extracted, for the next round's judgement
+  eco_stage_extract 6_eco_round$round
+  eco_stage_read
+  eco_stage_report "Round $round, routed and extracted"
 }
+utl::info FLW 959 "ECO stage: $total_moved cells new, resized or moved in all rounds."
+
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)
@@ -231,6 +357,7 @@ write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 # ------------------------------------------------------------
 
 eco_stage_extract 6_eco_after
+eco_stage_read
 eco_stage_report "After the repair, flow extraction scaled as sign-off's"
 report_checks -path_delay max -group_path_count 5 -format end -digits 4
 report_checks -path_delay min -group_path_count 5 -format end -digits 4
