@@ -37,6 +37,7 @@ if {[info exists ::env(TOP_ROUTE_PROBE)] && $::env(TOP_ROUTE_PROBE) ne ""} {
 # 1,821 changed nets ended with congestion (GRT-0116), which stopped the
 # stage; the detailed router clears what is left.
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+set_thread_count $::env(NUM_CORES)
 if {[info exists ::env(TOP_ROUTE_PROBE)] && $::env(TOP_ROUTE_PROBE) ne ""} {
   route_probe_after
 }

@@ -92,7 +92,11 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [llength [$net getITerms]]
 }
 
-# Every violating endpoint is repaired (TNS 100%), to the flow's margins
+# Every violating endpoint is repaired (TNS 100%), to the flow's margins.
+# One thread from here to the end of the incremental routing in eco.tcl: at
+# 8 threads, runs T34 and T35 repaired alike but left 37 other nets without
+# wires before that routing, which then gave other guides.
+set_thread_count 1
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose

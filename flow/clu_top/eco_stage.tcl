@@ -94,7 +94,16 @@ proc eco_stage_extract {stem} {
   eco_stage_snapshot
 }
 
-# The cells and nets as the last extraction saw them
+# The cells and nets as the last extraction saw them: each cell's master and
+# place, and each net's pins by cell and pin name, so that a swap of a
+# gate's inputs counts as a change of both nets
+proc eco_stage_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]:[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
 proc eco_stage_snapshot {} {
   set block [ord::get_db_block]
   set ::eco_cells [dict create]
@@ -103,7 +112,9 @@ proc eco_stage_snapshot {} {
   }
   set ::eco_pins [dict create]
   foreach net [$block getNets] {
-    dict set ::eco_pins [$net getName] [llength [$net getITerms]]
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+      dict set ::eco_pins [$net getName] [eco_stage_pins $net]
+    }
   }
 }
 
@@ -111,7 +122,7 @@ proc eco_stage_snapshot {} {
 # cell that is new, resized or moved, and every net whose pins changed;
 # these are routed again. For the parasitics a resized cell keeps its nets'
 # extracted wires until they are routed again, so only new and moved cells
-# count there.
+# and changed pins count there.
 proc eco_stage_changed {what} {
   set block [ord::get_db_block]
   set changed [dict create]
@@ -133,7 +144,7 @@ proc eco_stage_changed {what} {
   foreach net [$block getNets] {
     if {[$net getSigType] ni {SIGNAL CLOCK}} continue
     set name [$net getName]
-    if {![dict exists $::eco_pins $name] || [dict get $::eco_pins $name] != [llength [$net getITerms]]} {
+    if {![dict exists $::eco_pins $name] || [dict get $::eco_pins $name] ne [eco_stage_pins $net]} {
       dict set changed $name $net
     }
   }
@@ -186,6 +197,88 @@ proc eco_stage_read {} {
   return [dict size $changed]
 }
 
+# Endpoints that the hold repair leaves under the margin. On run T33's
+# route-stage output the repair, asked for 0.05 ns, ended with
+# u_mode_merge/g_group[2].group_weight[90]$_DFF_P_/SCD at +0.0004 ns once the
+# extraction was read back: each time it touched that path it read the
+# touched nets on their placement estimates, which are slower than the
+# extracted wires, and took the path for repaired. Each such endpoint gets
+# a cell of its own at its pin (insert_buffer), the first of
+# ECO_HOLD_CELLS; a cell of this kind already there is grown to the next
+# one. An endpoint whose net the stage holds (the partitions' outputs), or
+# whose setup slack is under 1 ns (enough for the slowest of the cells at
+# the slow corner), is left and reported.
+# Returns the cells added or grown.
+proc eco_stage_endpoint_cells {label} {
+  set block [ord::get_db_block]
+  set cells $::env(ECO_HOLD_CELLS)
+  set paths [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+               -slack_max $::env(ECO_HOLD_MARGIN)]
+  # The paths are read before any other query, which would free them
+  set ends {}
+  foreach path $paths {
+    lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  set changes 0
+  foreach end $ends {
+    lassign $end name slack
+    set pin   [get_pins $name]
+    set setup [get_property $pin slack_max]
+    # The database's pin of the timer's one: names can't be looked up,
+    # since the flattened cells' names hold the divider
+    set iterm NULL
+    foreach object [sta::sta_to_db_pin $pin] {
+      if {[string match "*dbITerm" $object]} {
+        set iterm $object
+      }
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::warn FLW 965 "$label: hold endpoint $name ([format %.4f $slack] ns) is no cell pin; left."
+      continue
+    }
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    set driver_inst [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+    if {$driver_inst ne "NULL" && [dict exists $::eco_endpoint_cells [$driver_inst getName]]} {
+      # A cell of this stage already drives the pin: the next one up
+      set cell_name [$driver_inst getName]
+      set index [expr {[dict get $::eco_endpoint_cells $cell_name] + 1}]
+      if {$index >= [llength $cells] || $setup < $::eco_hold_setup_room} {
+        utl::warn FLW 965 [format "%s: hold endpoint %s at %.4f ns (setup %.3f ns) keeps %s." \
+          $label $name $slack $setup [[$driver_inst getMaster] getName]]
+        continue
+      }
+      replace_cell $cell_name [lindex $cells $index]
+      dict set ::eco_endpoint_cells $cell_name $index
+      utl::info FLW 966 [format "%s: %s at %.4f ns: %s grown to %s." $label $name $slack $cell_name [lindex $cells $index]]
+      incr changes
+      continue
+    }
+    if {[$net isDoNotTouch] || [[$iterm getInst] isDoNotTouch] || $setup < $::eco_hold_setup_room} {
+      utl::warn FLW 965 [format "%s: hold endpoint %s at %.4f ns (setup %.3f ns) is held or short of setup; left." \
+        $label $name $slack $setup]
+      continue
+    }
+    # insert_buffer may add a number to the names given, so the new cell
+    # is found as the driver of the endpoint's net
+    insert_buffer -load_pins $pin -buffer_cell [lindex $cells 0] -buffer_name "eco_hold_$::eco_hold_index" \
+      -net_name "eco_hold_net_$::eco_hold_index"
+    incr ::eco_hold_index
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne [lindex $cells 0]} {
+      utl::error FLW 967 "$label: no [lindex $cells 0] drives $name after insert_buffer."
+    }
+    set cell_name [[$driver getInst] getName]
+    dict set ::eco_endpoint_cells $cell_name 0
+    utl::info FLW 966 [format "%s: %s at %.4f ns: %s (%s) at its pin." $label $name $slack $cell_name [lindex $cells 0]]
+    incr changes
+  }
+  return $changes
+}
+set ::eco_endpoint_cells [dict create]
+set ::eco_hold_index 0
+set ::eco_hold_setup_room 1.0
+
 # New and resized cells' nets are estimated from the placement until they
 # are routed; every other net carries the extraction.
 source $::env(LAYER_PARASITICS_FILE)
@@ -236,8 +329,16 @@ source [file join [file dirname [info script]] strict_diodes.tcl]
 # Diode names go on from the highest that the database holds, since the
 # stage may run on its own output
 foreach inst [$block getInsts] {
-  if {[regexp {^strict_diode_.*_([0-9]+)$} [$inst getName] -> index] && $index >= $::strict_index} {
-    set ::strict_index [expr {$index + 1}]
+  if {[regexp {^strict_diode_.*_([0-9]+)$} [$inst getName] -> index]
+      && [scan $index %d] >= $::strict_index} {
+    set ::strict_index [expr {[scan $index %d] + 1}]
+  }
+}
+
+foreach inst [$block getInsts] {
+  if {[regexp {^eco_hold_([0-9]+)} [$inst getName] -> index]
+      && [scan $index %d] >= $::eco_hold_index} {
+    set ::eco_hold_index [expr {[scan $index %d] + 1}]
   }
 }
 
@@ -255,6 +356,10 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   # The partitions' outputs and their loads are held again each round,
   # since the diodes of the last round needed the hold off
   source [file join [file dirname [info script]] clamp_hold.tcl]
+  # One thread through the repair and its incremental routing, as in the
+  # route stage (eco_repair.tcl): at 8 threads runs T34 and T35 did not
+  # repeat there
+  set_thread_count 1
   global_route -start_incremental
   if {$setup < $setup_margin} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
@@ -267,6 +372,12 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   }
   set estimated [eco_stage_read]
   eco_stage_report "Round $round, repaired: extracted wiring, $estimated changed nets estimated"
+  for {set pass 1} {$pass <= [llength $::env(ECO_HOLD_CELLS)]} {incr pass} {
+    if {[sta::worst_slack_cmd min] >= $hold_margin} break
+    if {![eco_stage_endpoint_cells "Round $round, endpoint pass $pass"]} break
+    set estimated [eco_stage_read]
+    eco_stage_report "Round $round, endpoint pass $pass: extracted wiring, $estimated changed nets estimated"
+  }
 
   # Only new and resized cells move in legalisation
   set locked {}
@@ -306,6 +417,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   # congestion the incremental routing leaves.
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
+  set_thread_count $::env(NUM_CORES)
 
   # Diodes need the holds off (ODB-0373)
   foreach inst [$block getInsts] {
@@ -326,10 +438,13 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     eco_stage_antenna_rounds $route_args
   }
 
-  # The routed round extracted, for the next round's judgement
-  eco_stage_extract 6_eco_round$round
-  eco_stage_read
-  eco_stage_report "Round $round, routed and extracted"
+  # The routed round extracted, for the next round's judgement; the last
+  # round's extraction is the stage's own, after the fill below
+  if {$round < $::env(ECO_ROUNDS)} {
+    eco_stage_extract 6_eco_round$round
+    eco_stage_read
+    eco_stage_report "Round $round, routed and extracted"
+  }
 }
 utl::info FLW 959 "ECO stage: $total_moved cells new, resized or moved in all rounds."
 

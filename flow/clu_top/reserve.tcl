@@ -10,10 +10,15 @@
 # that is allocated when the net is made; after the multithreaded detailed
 # router has run, where such a page lands in the heap depends on how the
 # router's threads freed their memory, so the order of the new nets among
-# the old ones changed from run to run. Runs T30 and T33 ran the route
+# the old ones may change from run to run. Runs T30 and T33 ran the route
 # stage from one database at one thread count, agreed to the end of the
 # repair, and then parted at the incremental routing of its 1,821 changed
-# nets (598,108 route guides against 598,104).
+# nets (598,108 route guides against 598,104). With the reserve, runs T34
+# and T35 handed that routing their changed nets in one order of
+# addresses (route_probe.tcl), but still parted there, on 37 other nets
+# that the repair at 8 threads had left without wires; the repair now runs
+# at one thread (eco_repair.tcl). Whether the order of addresses differed
+# without the reserve was not measured.
 #
 # Sourced right after the database is read, before any multithreaded step,
 # this makes and then destroys TOP_RESERVE_SLOTS nets and as many cells.
