@@ -36,6 +36,7 @@ P16    sign-off, PASS          names             +0.086      0          +0.014  
 P17    sign-off, PASS          names             +0.190      0          +0.014     0          0       gate diodes, clean        release_1_0_1
 P18    sign-off, PASS          names             +0.190      0          +0.014     0          0       also --release, clean     release_1_0_1
 P19    sign-off, PASS          names             +0.190      0          +0.014     0          0       release 1.0.1, = P18      release_1_0_1
+P20    sign-off, PASS          names             +0.221      0          +0.045     0          0       hold margin 0.05, clean   release_1_0_2
 =====  ======================  ================  ==========  =========  =========  =========  ======  ========================  ====================
 
 The top's runs are given in the following table.
@@ -76,6 +77,11 @@ T30    GDS, sign-off, fail     signed-off P18    -0.060 (s)    -0.060     -0.007
 T31    ECO stage, sign-off     signed-off P18    +0.074 (s)    0          -0.007     0           0       variant eco, T30          release_1_0_1
 T32    ECO stage, sign-off     signed-off P18    +0.074 (s)    0          +0.000     0           0       variant eco2, PASS        release_1_0_1
 T33    ECO stage, sign-off     signed-off P19    +0.051 (s)    0          +0.002     0           0       release 1.0.1, PASS       release_1_0_1
+T34    detailed route, stop    signed-off P19    -             -          -          0           -       T33's tree, 8 threads     release_1_0_2
+T35    detailed route, stop    signed-off P19    -             -          -          0           -       twin of T34, parted       release_1_0_2
+T36    ECO stage               signed-off P19    +0.051 (e)    0          +0.048     0           -       rounds, on T33's route    release_1_0_2
+T37    detailed route, stop    signed-off P19    -             -          -          -           -       one thread, stopped       release_1_0_2
+T38    detailed route, stop    signed-off P19    -             -          -          -           -       twin of T37, stopped      release_1_0_2
 =====  ======================  ================  ============  =========  =========  ==========  ======  ========================  ==================
 
 Run T4 was stopped during the router's overflow-removal passes (21 of 30)
