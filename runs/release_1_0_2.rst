@@ -149,9 +149,13 @@ net from its global route, and the route of ``u_coarse_hist/net9777``
 that ``global_route -start_incremental`` loaded from the database reached
 one of its five pins. Its cause was not traced; it is listed in the README.
 
-Run T41 ran the new stage over run T36's output: it read setup +0.0512
-and hold +0.0477 ns, found one endpoint under 0.05 ns, added one hold
-buffer, changed 2 nets, and went on to route them. Its end is given in section 4.
+Run T41 ran the new stage over run T36's output and ended without error
+(no EST-0104, no RSZ-0074 in its log). It read setup +0.0512 and hold
++0.0477 ns, found one endpoint under 0.05 ns, added one hold buffer,
+changed and routed 2 nets (no diode), read +0.0512 ns of hold after
+routing, and its second round found nothing to repair. Its setup was over
+the margin, so its setup repair did not run; the RSZ-0074 stop of short
+runs B, C and H stays open.
 
 4 Release runs
 ==============
