@@ -18,8 +18,8 @@ time and test the block. Ports, link formats, registers and sequences are
 those of the Piemontite-CLU interface, and the power scheme is that of the
 Piemontite-CLU specification, section 7.
 
-The partition's figures come from run P10, whose layout is that of runs P9,
-P11 and P12 and whose whole sign-off run ends ``SIGNOFF PASS``. The top's
+Except where a figure names another run, the partition's figures come from
+run P20, whose whole sign-off run ends ``SIGNOFF PASS``. The top's
 figures come from run T24, the routed top (variant ``base``) of ``make
 signoff`` from a clean checkout, whose sign-off run ends ``SIGNOFF PASS``. The views are
 built by ``make handoff`` from the final database of each level, with the
@@ -100,7 +100,7 @@ vddp_good      1      south  Metal2  x = 2,510.88
 
 The partition is 2,314.08 by 1,065.96 um (2.467 mm2). All 248 signal pins
 lie on its south edge on Metal2, between x = 1,038.72 and 1,275.84 um, in
-the order of the following table (run P10).
+the order of the following table (run P20).
 
 =============================================  =====  ============================
 Port groups                                    Pins   Position along the edge (um)
@@ -155,10 +155,11 @@ full-load window (27,920 to 30,052 ns) at the typical corner, from the top's
 whole sign-off run on run T24, divided by 1.20 V. That run counts each
 partition at the 81.84 mW (68.2 mA) of the partition's own sign-off run
 (run P10), so the 327.4 mW drawn from VDDP is four times that figure, and
-the top's own 104.7 mW is drawn from VDD. The mean per tap assumes that the
-six taps of a supply share its current evenly, which no analysis has
-checked. The sizing load is 1.25 times full load, the load at which the
-specification's drop limit of 2% applies.
+the top's own 104.7 mW is drawn from VDD. The partition's own sign-off run
+P20 gives 81.86 mW (68.2 mA) over the same window at the same corner. The
+mean per tap assumes that the six taps of a supply share its current evenly,
+which no analysis has checked. The sizing load is 1.25 times full load, the
+load at which the specification's drop limit of 2% applies.
 
 ======  ==============  ============  ==============  ====================
 Supply  Power (mW)      Current (mA)  Mean per tap    At the sizing load
@@ -183,9 +184,9 @@ Supply and level      Worst drop             Limit     Run
 VDD, top              0.738% (8.85 mV)       1.0%      T33
 VDDP, top             0.143% (1.71 mV)       1.0%      T33
 VSS, top              0.420% (5.04 mV)       1.0%      T33
-VDD, inside the       0.264% (3.17 mV)       0.6%      P10
+VDD, inside the       0.265% (3.18 mV)       0.6%      P20
 partition
-VSS, inside the       0.281% (3.37 mV)       0.6%      P10
+VSS, inside the       0.281% (3.38 mV)       0.6%      P20
 partition
 ====================  =====================  ========  ==========================
 
@@ -226,16 +227,17 @@ inside a partition are not in it.
 
 The clock insertion delays written into the partition's views (rising edge,
 earliest and latest register) are given in the following table, from run
-P10.
+P20.
 
 =========  =====  ==================  ==================  ==================
 Level      Clock  slow (ns)           typ (ns)            fast (ns)
 =========  =====  ==================  ==================  ==================
-clu_part   clk    1.159 to 1.726      0.752 to 1.127      0.532 to 0.802
+clu_part   clk    1.232 to 1.804      0.815 to 1.192      0.585 to 0.857
 =========  =====  ==================  ==================  ==================
 
-The partition's views were written from run P10's sign-off parasitics. Their
-mean clock-to-output is 2.257, 1.448 and 0.998 ns at slow, typical and fast.
+The partition's views of run P20 are those that ``make signoff`` writes for
+the top flow (section 7), from run P20's sign-off parasitics. Their mean
+clock-to-output is 2.338, 1.516 and 1.053 ns at slow, typical and fast.
 The top's views of run T24 do not hold register insertion delays, since the
 top's clock ports drive its own trees. The clock figures of the top's
 sign-off run are given in the following table, as the mean
@@ -289,7 +291,7 @@ drivers, loads and the pclk to clk handshake bounds), ``clu_top_ports.sdc``
 
 The view runs report the worst functional slack of each level on the
 parasitics that they read, without the input drivers and with the clocks'
-source latency at 0. The figures of the partition's view runs of run P10,
+source latency at 0. The figures of the partition's view runs of run P20,
 and of the top's view runs of run T24, each on its level's sign-off
 parasitics, are given in the following table beside the sign-off figures of
 the same layout, worst of all modes.
@@ -298,17 +300,19 @@ the same layout, worst of all modes.
 Level      Corner  View setup   View hold    Sign-off setup   Sign-off hold    Run
                    (ns)         (ns)         (ns)             (ns)
 =========  ======  ===========  ===========  ===============  ===============  ======
-clu_part   slow    +0.19        +0.05        +0.086           +0.048           P10
-clu_part   typ     +1.75        +0.03        +1.700           +0.028           P10
-clu_part   fast    +2.62        +0.01        +2.594           +0.014           P10
+clu_part   slow    +0.27        +0.14        +0.221           +0.144           P20
+clu_part   typ     +1.83        +0.08        +1.774           +0.082           P20
+clu_part   fast    +2.68        +0.04        +2.648           +0.044           P20
 clu_top    slow    +0.04        +0.13        +0.042           +0.054           T24
 clu_top    typ     +2.00        +0.08        +2.004           +0.062           T24
 clu_top    fast    +2.99        +0.04        +2.941           +0.039           T24
 =========  ======  ===========  ===========  ===============  ===============  ======
 
-The views' hold at slow and typical reads above sign-off's. The view runs
-time the top without the functional SDC's input drivers, the clock ports'
-among them; the difference has not been traced path by path.
+The top's views' hold at slow and typical reads above sign-off's, while the
+partition's views' hold (run P20) equals its sign-off hold to the two
+decimals of the view runs. The view runs time the top without the
+functional SDC's input drivers, the clock ports' among them; the difference
+has not been traced path by path.
 
 5 Power intent and sequences
 ============================
@@ -508,7 +512,8 @@ from the sign-off SPEF at all three corners and ends ``HANDOFF PASS`` for
 each, with 644 signal pins in the top's abstract, Liberty and pin map, 64,719
 nets in each top SPEF, 312 clock-to-output arcs in each top view, and a mean
 clock-to-output of 2.068, 3.042 and 4.797 ns at fast, typical and slow. The
-figures of sections 2, 4.3 and 6 come from this run.
+figures of sections 2, 4.3 and 6 come from this run, apart from the
+partition's figures of sections 2.3 and 4.3, which come from run P20.
 
 8 Open items
 ============
@@ -555,11 +560,11 @@ fitted parasitics       the flow's layer parasitics were fitted to run T7's     
                         extraction at the slow corner, and the fast corner uses
                         the same values until the repair on the extracted
                         wiring, which scales each corner as sign-off does
-partition drop          the partition's drop was taken with ideal supplies at its   P10 and T24 sign-off
+partition drop          the partition's drop was taken with ideal supplies at its   P20 and T24 sign-off
 under the straps        own straps and not under the top's TopMetal2 straps, which
                         take the bus feed from 12 of the four partitions' 184 VSS
                         straps
-tests                   mutant survivors, 4 of 30 and 1 of 20 control in the top,   T24 and P10 sign-off
+tests                   mutant survivors, 4 of 30 and 1 of 20 control in the top,   T24 and P20 sign-off
                         3 of 30 and 3 of 20 control in the partition
 UPF (hand-off)          the UPF names 380 clamps by their RTL hierarchy, while the  T24 final netlist
                         final netlist is flat and holds 360, since the flow
