@@ -30,6 +30,9 @@ T37    route stage to the probe from T34's global-route database     aaafd5d
        probe to free cores for the release runs
 T38    the same, side by side with T37 (folder b); stopped with T37  aaafd5d
 T41    ECO stage on run T36's output (4 threads)                     aaafd5d
+T39    release top, ``make signoff`` (section 4)                     d04f49e, then aaafd5d
+T40    route and ECO stages from T39's clock-tree database, beside   aaafd5d
+       T39 (twin)
 =====  ============================================================  ==========================
 
 Short runs on release 1.0.1's repaired top (run T33, variant ``eco``),
@@ -79,7 +82,22 @@ routing (``eco.tcl``), and likewise in each round of the ECO stage.
 
 Runs T37 and T38 were to show the fix at the probe; they were stopped
 in the stricter antenna rounds, before the repair, to leave the cores to
-the release runs, which show it instead (section 4).
+the release runs.
+
+The fix did not make the stage repeat. The release's top (run T39) and
+its twin (run T40, started from a copy of T39's clock-tree database,
+byte-equal by MD5 99a74ec2, in a folder of its own, side by side at 8
+threads, same checkout) agree in their logs, times and paths aside,
+through the global routing stage and the route stage's repair at one
+thread (605 nets routed again, every new net and cell within the
+reserve), and part at the incremental routing after it: 593,970 route
+guides against 593,968. The release run had no probe, so which nets it
+left without wires was not seen. So the route stage does not repeat at
+any setting tried (8 threads with and without the reserve, one thread
+for the repair); the smallest input that shows it is the route stage's
+own input, 5_1_grt.odb of run T39 (the global routing stage itself
+repeats: T34 and T35, T39 and T40 agree there). The scatter between the
+two rebuilds is given in section 4; three rebuilds were not run.
 
 2 Hold on the extracted wiring
 ==============================
