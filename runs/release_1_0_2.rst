@@ -189,6 +189,16 @@ and the two commits differ only in ``flow/clu_top`` and records. So far:
 - ``signoff run signoff/clu_part.toml --release`` on run P20 (own output
   folder): ``SIGNOFF PASS clu_part: 30 passed``. Its equivalence check
   rests 565 of 18,884 compare points on 20,000 random cycles (P19: 292).
+- Run T39, route stage (FLW-0946): routed, before its repair, setup
+  +0.018 and hold -0.161 ns; repaired on the estimates +0.055 and +0.050;
+  routed again after the repair +0.047 and +0.004 ns.
+- Run T39, ECO stage (FLW-0952, -0954, -0966): before the repair setup
+  +0.0528 and hold +0.0037 ns on the flow's extraction; 4 hold buffers,
+  read back at +0.0184 ns; one endpoint cell
+  (``u_event_ctrl/credit_head[105]$_DFF_P_/SCD``) to +0.0506 ns; 6 cells
+  and 12 nets changed; routed and extracted +0.0528 and +0.0506 ns; the
+  second round found nothing to repair; after the fill, the final
+  extraction read setup +0.0528 and hold +0.0506 ns.
 
 Not run or not checked
 ======================
