@@ -199,6 +199,15 @@ and the two commits differ only in ``flow/clu_top`` and records. So far:
   and 12 nets changed; routed and extracted +0.0528 and +0.0506 ns; the
   second round found nothing to repair; after the fill, the final
   extraction read setup +0.0528 and hold +0.0506 ns.
+- Run T40 (twin): route stage, routed again after the repair, setup
+  +0.044 and hold -0.001 ns (T39: +0.047 and +0.004). Its ECO stage
+  stopped right after the reserve with ``[ERROR ORD-2018] Pin is not ITerm
+  or BTerm or modITerm``, thrown in the timer's arrival search
+  (``ArrivalVisitor::enqueueRefPinInputDelays``); the same code had run
+  through on T39, T36 and T41. The cause was not traced; the reserve makes
+  and destroys cells after the SDC is read, and a timer thread then read a
+  pin that is no cell's. The stage was started again on T40's route
+  output.
 
 Not run or not checked
 ======================
