@@ -20,8 +20,8 @@ Piemontite-CLU specification, section 7.
 
 Except where a figure names another run, the partition's figures come from
 run P20, whose whole sign-off run ends ``SIGNOFF PASS``. The top's
-figures come from run T24, the routed top (variant ``base``) of ``make
-signoff`` from a clean checkout, whose sign-off run ends ``SIGNOFF PASS``. The views are
+figures come from run T39 (release 1.0.2), the repaired top (variant
+``eco``) of ``make signoff``, whose sign-off run ends ``SIGNOFF PASS``. The views are
 built by ``make handoff`` from the final database of each level, with the
 sign-off parasitics of both levels (section 7).
 
@@ -34,7 +34,7 @@ sign-off parasitics of both levels (section 7).
 The top is a rectangle of 4,717.68 by 2,785.62 um (13.14 mm2), with its
 origin at the lower left corner. The spine runs the full width between
 y = 1,092.42 and 1,689.66 um (158 rows, 597.24 um). The partitions take the
-corners, each with its pin edge on the spine. Their placement in run T24 is
+corners, each with its pin edge on the spine. Their placement in run T39 is
 given in the following table.
 
 ==========  ===========  ==============================  ===================  ==================================
@@ -50,7 +50,7 @@ u_part3     MX           2,373.60, 26.46 to 4,687.68,    north, y = 1,092.42  3,
                          1,092.42
 ==========  ===========  ==============================  ===================  ==================================
 
-The abstract ``clu_top.lef`` of run T24 is class BLOCK with 644 signal pins
+The abstract ``clu_top.lef`` of run T39 is class BLOCK with 644 signal pins
 and the three supply pins of section 3. Its obstructions cover the whole
 outline on every layer from Metal1 to TopMetal2, so no wire of the parent
 may cross the block.
@@ -63,33 +63,33 @@ the test controls are on the west edge on Metal3, the link outputs on the
 east edge on Metal3, and the APB and board pins on the south edge on Metal2,
 within 200 um of the centre line (x = 2,358.84 um). Pin positions are the
 centres of the pin shapes along their edge, as written by ``make handoff``
-into the pin map of run T24. They are given in the following table.
+into the pin map of run T39. They are given in the following table.
 
 =============  =====  =====  ======  ============================
 Port group     Pins   Edge   Layer   Position along the edge (um)
 =============  =====  =====  ======  ============================
-clk            1      west   Metal3  y = 1,661.10
-rst_n          1      west   Metal3  y = 1,226.82
+clk            1      west   Metal3  y = 1,662.78
+rst_n          1      west   Metal3  y = 1,153.74
 scan_en        1      west   Metal3  y = 1,677.90
 test_mode      1      west   Metal3  y = 1,673.70
 scan_in        20     west   Metal3  y = 1,097.46 to 1,684.62
-cell_valid     1      west   Metal3  y = 1,345.26
-cell_data      64     west   Metal3  y = 1,148.70 to 1,638.42
-cell_ready     1      west   Metal3  y = 1,344.42
-tsum_in        192    west   Metal3  y = 1,098.30 to 1,348.62
-tsum_out       192    east   Metal3  y = 1,099.14 to 1,354.50
-cluster_valid  1      east   Metal3  y = 1,407.42
-cluster_data   64     east   Metal3  y = 1,146.18 to 1,612.38
-cluster_ready  1      east   Metal3  y = 1,403.22
+cell_valid     1      west   Metal3  y = 1,348.62
+cell_data      64     west   Metal3  y = 1,143.66 to 1,638.42
+cell_ready     1      west   Metal3  y = 1,339.38
+tsum_in        192    west   Metal3  y = 1,098.30 to 1,346.94
+tsum_out       192    east   Metal3  y = 1,098.30 to 1,353.66
+cluster_valid  1      east   Metal3  y = 1,401.54
+cluster_data   64     east   Metal3  y = 1,146.18 to 1,609.86
+cluster_ready  1      east   Metal3  y = 1,398.18
 scan_out       20     east   Metal3  y = 1,097.46 to 1,684.62
-pclk           1      south  Metal2  x = 2,546.40
+pclk           1      south  Metal2  x = 2,543.52
 presetn        1      south  Metal2  x = 2,515.68
 psel           1      south  Metal2  x = 2,514.72
-penable        1      south  Metal2  x = 2,557.92
+penable        1      south  Metal2  x = 2,546.40
 pwrite         1      south  Metal2  x = 2,511.84
-paddr          12     south  Metal2  x = 2,159.52 to 2,556.00
+paddr          12     south  Metal2  x = 2,159.52 to 2,557.92
 pwdata         32     south  Metal2  x = 2,161.44 to 2,512.80
-prdata         32     south  Metal2  x = 2,509.92 to 2,556.96
+prdata         32     south  Metal2  x = 2,509.92 to 2,555.04
 pready         1      south  Metal2  x = 2,516.64
 pslverr        1      south  Metal2  x = 2,513.76
 vddp_good      1      south  Metal2  x = 2,510.88
@@ -134,14 +134,14 @@ Each supply enters the top at six TopMetal2 taps, three on the north edge
 bus and three on the south one, at x = 786, 2,358 and 3,932 um. The taps are
 the supply pins of the abstract, and the top's sign-off run feeds its static
 drop analysis at the same points. They are given in the following table
-(run T24).
+(run T39).
 
 ======  ============================  ============================  ============
 Supply  Tap centre, south (y, um)     Tap centre, north (y, um)     Tap size (um)
 ======  ============================  ============================  ============
 VDD     11.00                         2,774.62                      30 x 20
-VSS     46.00                         2,739.62                      30 x 40
-VDDP    91.00                         2,694.62                      30 x 40
+VSS     51.00                         2,734.62                      30 x 30
+VDDP    96.00                         2,689.62                      30 x 30
 ======  ============================  ============================  ============
 
 The die has no power switch. The board switches VDDP and tells the top that
@@ -152,11 +152,12 @@ the rail is good through ``vddp_good`` (section 5).
 
 The currents in the following table are the power of the workload's
 full-load window (27,920 to 30,052 ns) at the typical corner, from the top's
-whole sign-off run on run T24, divided by 1.20 V. That run counts each
-partition at the 81.84 mW (68.2 mA) of the partition's own sign-off run
-(run P10), so the 327.4 mW drawn from VDDP is four times that figure, and
-the top's own 104.7 mW is drawn from VDD. The partition's own sign-off run
-P20 gives 81.86 mW (68.2 mA) over the same window at the same corner. The
+whole sign-off run on run T39, divided by 1.20 V. That run counts each
+partition at the 81.86 mW (68.2 mA) of the partition's own sign-off run
+(run P20) over the same window at the same corner, so the 327.4 mW drawn
+from VDDP is four times that figure, and the top's own 105.5 mW is drawn
+from VDD. Run T24 (release 1.0) counted each partition at the 81.84 mW of
+run P10 and gave 104.7 mW for the top's own logic. The
 mean per tap assumes that the six taps of a supply share its current evenly,
 which no analysis has checked. The sizing load is 1.25 times full load, the
 load at which the specification's drop limit of 2% applies.
@@ -165,9 +166,9 @@ load at which the specification's drop limit of 2% applies.
 Supply  Power (mW)      Current (mA)  Mean per tap    At the sizing load
                                       (mA)            (mA)
 ======  ==============  ============  ==============  ====================
-VDD     104.7           87.2          14.5            109.0
-VDDP    327.4           272.8         45.5            341.0
-VSS     432.0           360.0         60.0            450.0
+VDD     105.5           87.9          14.6            109.9
+VDDP    327.4           272.9         45.5            341.1
+VSS     432.9           360.7         60.1            450.9
 ======  ==============  ============  ==============  ====================
 
 3.3 Static drop
@@ -181,20 +182,23 @@ specification's shares of its 1.6% at full load.
 ====================  =====================  ========  ==========================
 Supply and level      Worst drop             Limit     Run
 ====================  =====================  ========  ==========================
-VDD, top              0.738% (8.85 mV)       1.0%      T33
-VDDP, top             0.143% (1.71 mV)       1.0%      T33
-VSS, top              0.420% (5.04 mV)       1.0%      T33
+VDD, top              0.732% (8.79 mV)       1.0%      T39
+VDDP, top             0.143% (1.71 mV)       1.0%      T39
+VSS, top              0.413% (4.96 mV)       1.0%      T39
 VDD, inside the       0.265% (3.18 mV)       0.6%      P20
 partition
 VSS, inside the       0.281% (3.38 mV)       0.6%      P20
 partition
 ====================  =====================  ========  ==========================
 
-In run T33 (release 1.0.1) the worst VDD drop of the top lies at a clock
-buffer in the spine (``clkbuf_leaf_30_u_event_ctrl/credit_clk[2]``), the
-worst VSS drop at a clock delay buffer (``delaybuf_160_clk``) and the
-worst VDDP drop at ``u_part3``. Release 1.0's run T24 read 0.724, 0.114
-and 0.384%.
+In run T39 the worst VDD drop of the top lies at a hold delay cell in the
+spine (``hold23318``), the worst VSS drop at a clock-tree load buffer in
+the spine (``clkload50``) and the worst VDDP drop at ``u_part3``. In run
+T33 (release 1.0.1) the worst VDD drop lay at a clock buffer in the spine
+(``clkbuf_leaf_30_u_event_ctrl/credit_clk[2]``), the worst VSS drop at a
+clock delay buffer (``delaybuf_160_clk``) and the worst VDDP drop at
+``u_part3``, at 0.738, 0.143 and 0.420%. Release 1.0's run T24 read
+0.724, 0.114 and 0.384%.
 
 4 Timing views and modes
 ========================
@@ -239,7 +243,11 @@ The partition's views of run P20 are those that ``make signoff`` writes for
 the top flow (section 7), from run P20's sign-off parasitics. Their mean
 clock-to-output is 2.338, 1.516 and 1.053 ns at slow, typical and fast.
 The top's views of run T24 do not hold register insertion delays, since the
-top's clock ports drive its own trees. The clock figures of the top's
+top's clock ports drive its own trees. The top's views of run T39 do carry
+minimum and maximum clock tree path values (rising edge) on ``clk``, 2.187
+to 2.259 ns at slow, and on ``pclk``, 0.649 to 0.660 ns at slow; they lie
+below the sign-off run's mean arrivals, and the difference has not been
+traced. The clock figures of the top's
 sign-off run are given in the following table, as the mean
 clock arrival at the top's registers and the port skew in the functional
 modes, both as the sign-off run times them with the driving cell of the
@@ -248,15 +256,15 @@ functional SDC on each clock port.
 =====  ============  ==========  ==========  ==========  ========  ======
 Clock  Figure        slow (ns)   typ (ns)    fast (ns)   Limit     Run
 =====  ============  ==========  ==========  ==========  ========  ======
-clk    mean arrival  3.987       2.531       1.736                 T24
-clk    port skew     0.253       0.146       0.095       0.5 ns    T24
-pclk   mean arrival  1.052       0.669       0.450                 T24
-pclk   port skew     0.005       0.004       0.004       1.0 ns    T24
+clk    mean arrival  4.283       2.710       1.853                 T39
+clk    port skew     0.147       0.064       0.062       0.5 ns    T39
+pclk   mean arrival  1.086       0.691       0.472                 T39
+pclk   port skew     0.006       0.004       0.004       1.0 ns    T39
 =====  ============  ==========  ==========  ==========  ========  ======
 
-The top's tree reaches 10,109 clock pins, and its worst clock slew is 85 ps
-at typical against a limit of 150 ps (run T24). In shift, the port skew of
-``clk`` is 0.253 ns at slow against 1.2 ns.
+The top's tree reaches 10,109 clock pins, and its worst clock slew is 145 ps
+at typical against a limit of 150 ps (run T39). In shift, the port skew of
+``clk`` is 0.151 ns at slow against 1.2 ns (run T39).
 
 4.2 Modes
 ---------
@@ -292,7 +300,7 @@ drivers, loads and the pclk to clk handshake bounds), ``clu_top_ports.sdc``
 The view runs report the worst functional slack of each level on the
 parasitics that they read, without the input drivers and with the clocks'
 source latency at 0. The figures of the partition's view runs of run P20,
-and of the top's view runs of run T24, each on its level's sign-off
+and of the top's view runs of run T39, each on its level's sign-off
 parasitics, are given in the following table beside the sign-off figures of
 the same layout, worst of all modes.
 
@@ -303,14 +311,14 @@ Level      Corner  View setup   View hold    Sign-off setup   Sign-off hold    R
 clu_part   slow    +0.27        +0.14        +0.221           +0.144           P20
 clu_part   typ     +1.83        +0.08        +1.774           +0.082           P20
 clu_part   fast    +2.68        +0.04        +2.648           +0.044           P20
-clu_top    slow    +0.04        +0.13        +0.042           +0.054           T24
-clu_top    typ     +2.00        +0.08        +2.004           +0.062           T24
-clu_top    fast    +2.99        +0.04        +2.941           +0.039           T24
+clu_top    slow    +0.05        +0.14        +0.053           +0.054           T39
+clu_top    typ     +1.97        +0.09        +1.963           +0.075           T39
+clu_top    fast    +2.97        +0.05        +2.934           +0.051           T39
 =========  ======  ===========  ===========  ===============  ===============  ======
 
-The top's views' hold at slow and typical reads above sign-off's, while the
-partition's views' hold (run P20) equals its sign-off hold to the two
-decimals of the view runs. The view runs time the top without the
+The top's views' hold (run T39) at slow and typical reads above
+sign-off's, while the partition's views' hold (run P20) equals its sign-off
+hold to the two decimals of the view runs. The view runs time the top without the
 functional SDC's input drivers, the clock ports' among them; the difference
 has not been traced path by path.
 
@@ -386,8 +394,8 @@ Twenty mux-D scan chains run from ``scan_in[i]`` to ``scan_out[i]`` while
 ``test_mode`` and ``scan_en`` are 1, at a 40 ns shift clock on ``clk`` and
 ``pclk``. In test mode the partition clock gates pass the clock, the clamps
 pass the partition outputs and each partition's reset is taken from the
-``rst_n`` pin. The chains were counted from the databases of runs P10 and
-T24 by ``make handoff``, which follows each chain from its scan input
+``rst_n`` pin. The chains were counted from the databases of runs P20 and
+T39 by ``make handoff``, which follows each chain from its scan input
 through buffers, delay cells and clamps to its scan output. Every chain
 keeps its polarity. The chains are given in the following table.
 
@@ -511,9 +519,16 @@ equal to P10) and its top, from an empty hand-off folder, ``make handoff`` annot
 from the sign-off SPEF at all three corners and ends ``HANDOFF PASS`` for
 each, with 644 signal pins in the top's abstract, Liberty and pin map, 64,719
 nets in each top SPEF, 312 clock-to-output arcs in each top view, and a mean
-clock-to-output of 2.068, 3.042 and 4.797 ns at fast, typical and slow. The
-figures of sections 2, 4.3 and 6 come from this run, apart from the
-partition's figures of sections 2.3 and 4.3, which come from run P20.
+clock-to-output of 2.068, 3.042 and 4.797 ns at fast, typical and slow. On
+run P20's partition and run T39's top, ``make handoff`` annotates every
+loaded net of both levels from the sign-off SPEF at all three corners, with
+644 signal pins in the top's abstract, Liberty and pin map, 64,677 nets in
+each top SPEF, 312 clock-to-output arcs in each top view, and a mean
+clock-to-output of 2.138, 3.141 and 4.950 ns at fast, typical and slow; it
+ends ``HANDOFF PASS`` at both levels, with antenna values on every signal
+pin of both abstracts. The figures of sections 2, 4.3 and 6 come from this run on T39,
+apart from the partition's figures of sections 2.3 and 4.3, which come
+from run P20.
 
 8 Open items
 ============
@@ -538,24 +553,32 @@ partition edge          (``make antenna-strict``) reports 23 gate shapes on 11
                         on run T31's repaired top (``ANTENNA PASS``), and on
                         release 1.0.1's top, run T33 (``ANTENNA PASS: no item
                         in any rule``). Figures of this datasheet that name
-                        runs T24 and P10 are release 1.0's.
-repaired top            the repair of the finished top (``make top-eco``, variant     T30, T31, T32
+                        runs T24 and P10 are release 1.0's. The stricter deck
+                        on run T39's top had not finished, and its result is
+                        not given.
+repaired top            the repair of the finished top (``make top-eco``, variant     T30, T31, T32, T39
                         ``eco``) now extracts copies in a process of their own
                         and reads the SDC again on the extracted wiring; on
                         run T30's top it met timing (run T32, ``SIGNOFF PASS
                         clu_top: 31 passed``), with hold at fast +0.00005 ns,
                         no margin. ``make signoff`` runs it from commit
-                        0a800c1, and no release has yet been built by that
-                        ``make signoff`` in one pass, so this datasheet keeps
-                        release 1.0's layouts. Run T19's repaired top, which
-                        extracted in its own session, lost the router's patch
-                        rectangles and failed the routing check.
-top DRC rules           the top's sign-off runs the kit's main rules only (590      T24, T26, T32
+                        0a800c1. Release 1.0.2's top, run T39, is the output
+                        of that stage in ``make signoff`` (hold +0.051 ns at
+                        fast), and this datasheet's top figures come from it
+                        unless they name another run; that ``make signoff``
+                        had not finished two of its own checks (scan shift of
+                        the top, the stricter antenna deck). Run T19's
+                        repaired top, which extracted in its own session,
+                        lost the router's patch rectangles and failed the
+                        routing check.
+top DRC rules           the top's sign-off runs the kit's main rules only (590      T24, T26, T32, T39
                         rules); the extra rules found 22 Slt.c.TM2 markers on
                         run T26's 40 um VSS and VDDP edge buses (``make
                         top-drc-extra``, 5,695 s), and pass on run T32's 30 um
-                        buses (862 rules, 5,888 s), which change the tap
-                        centres of section 3.1 for the next release
+                        buses (862 rules, 5,888 s). Run T39 has 30 um buses,
+                        with the tap centres of section 3.1; its sign-off ran
+                        the main rules only, and the extra rules were not run
+                        on it
 fitted parasitics       the flow's layer parasitics were fitted to run T7's         T7
                         extraction at the slow corner, and the fast corner uses
                         the same values until the repair on the extracted
@@ -564,9 +587,9 @@ partition drop          the partition's drop was taken with ideal supplies at it
 under the straps        own straps and not under the top's TopMetal2 straps, which
                         take the bus feed from 12 of the four partitions' 184 VSS
                         straps
-tests                   mutant survivors, 4 of 30 and 1 of 20 control in the top,   T24 and P20 sign-off
+tests                   mutant survivors, 4 of 30 and 1 of 20 control in the top,   T39 and P20 sign-off
                         3 of 30 and 3 of 20 control in the partition
-UPF (hand-off)          the UPF names 380 clamps by their RTL hierarchy, while the  T24 final netlist
+UPF (hand-off)          the UPF names 380 clamps by their RTL hierarchy, while the  T39 final netlist
                         final netlist is flat and holds 360, since the flow
                         removed the 20 unloaded ``credit_index`` clamps. No tool
                         has read the UPF, and the sign-off command does not judge
