@@ -207,7 +207,29 @@ and the two commits differ only in ``flow/clu_top`` and records. So far:
   through on T39, T36 and T41. The cause was not traced; the reserve makes
   and destroys cells after the SDC is read, and a timer thread then read a
   pin that is no cell's. The stage was started again on T40's route
-  output.
+  output and ran through: before the repair setup +0.0524 and hold -0.0008
+  ns on the flow's extraction; 4 hold buffers, read back at +0.0154 ns;
+  one endpoint cell on the same endpoint as T39's
+  (``u_event_ctrl/credit_head[105]$_DFF_P_/SCD``); 5 cells and 10 nets
+  changed; after the fill, setup +0.0524 and hold +0.0500 ns.
+
+Checksums (MD5) of the final DEF and netlist of both runs:
+
+==========================  ============  ============  =====
+File                        T39           T40           Equal
+==========================  ============  ============  =====
+route stage, 6_final.v      f8095f39      f8095f39      yes
+route stage, 6_final.def    bf22829a      0fa3185f      no
+ECO stage, 6_final.v        bee723e9      20ce9f50      no
+ECO stage, 6_final.def      8f02d5ec      57cc0da3      no
+==========================  ============  ============  =====
+
+The route stage's netlists are byte-equal: its repair gave the same cells
+in both runs, and only the wiring parted. From the ECO stage on the
+netlists part too (6 against 5 cells changed). Between these two rebuilds
+the ECO stage's final extraction scattered by 0.4 ps of setup (+0.0528
+against +0.0524 ns) and 0.6 ps of hold (+0.0506 against +0.0500 ns). Only
+T39 was signed off; a third rebuild was not run.
 
 Not run or not checked
 ======================
