@@ -82,6 +82,8 @@ T35    detailed route, stop    signed-off P19    -             -          -     
 T36    ECO stage               signed-off P19    +0.051 (e)    0          +0.048     0           -       rounds, on T33's route    release_1_0_2
 T37    detailed route, stop    signed-off P19    -             -          -          -           -       one thread, stopped       release_1_0_2
 T38    detailed route, stop    signed-off P19    -             -          -          -           -       twin of T37, stopped      release_1_0_2
+T39    ECO stage, sign-off     signed-off P20    +0.053 (s)    0          +0.051     0           0       release 1.0.2, PASS       release_1_0_2
+T40    ECO stage               signed-off P20    +0.052 (e)    0          +0.050     0           -       twin of T39, parted       release_1_0_2
 T41    ECO stage               signed-off P19    +0.051 (e)    0          +0.051     0           -       on T36's output, 1 cell   release_1_0_2
 =====  ======================  ================  ============  =========  =========  ==========  ======  ========================  ==================
 
