@@ -541,7 +541,7 @@ were built (section 7).
 ======================  ==========================================================  ======================
 Item                    State                                                       Run
 ======================  ==========================================================  ======================
-antennas across the     the stricter antenna deck on the top's merged layout        T24, T27, T33
+antennas across the     the stricter antenna deck on the top's merged layout        T24, T27, T33, T39
 partition edge          (``make antenna-strict``) reports 23 gate shapes on 11
                         pins over the ratio of 200 on run T24, the worst at 236.3
                         on a clamp gate at ``u_part3``'s pin edge whose driver
@@ -553,9 +553,9 @@ partition edge          (``make antenna-strict``) reports 23 gate shapes on 11
                         on run T31's repaired top (``ANTENNA PASS``), and on
                         release 1.0.1's top, run T33 (``ANTENNA PASS: no item
                         in any rule``). Figures of this datasheet that name
-                        runs T24 and P10 are release 1.0's. The stricter deck
-                        on run T39's top had not finished, and its result is
-                        not given.
+                        runs T24 and P10 are release 1.0's. On run T39's top,
+                        release 1.0.2's, the deck reports ``ANTENNA PASS: no
+                        item in any rule``.
 repaired top            the repair of the finished top (``make top-eco``, variant     T30, T31, T32, T39
                         ``eco``) now extracts copies in a process of their own
                         and reads the SDC again on the extracted wiring; on
@@ -565,9 +565,9 @@ repaired top            the repair of the finished top (``make top-eco``, varian
                         0a800c1. Release 1.0.2's top, run T39, is the output
                         of that stage in ``make signoff`` (hold +0.051 ns at
                         fast), and this datasheet's top figures come from it
-                        unless they name another run; that ``make signoff``
-                        had not finished two of its own checks (scan shift of
-                        the top, the stricter antenna deck). Run T19's
+                        unless they name another run; every own check of
+                        that ``make signoff`` passed, scan shift of the top
+                        and the stricter antenna deck among them. Run T19's
                         repaired top, which extracted in its own session,
                         lost the router's patch rectangles and failed the
                         routing check.

@@ -189,6 +189,24 @@ and the two commits differ only in ``flow/clu_top`` and records. So far:
 - ``signoff run signoff/clu_part.toml --release`` on run P20 (own output
   folder): ``SIGNOFF PASS clu_part: 30 passed``. Its equivalence check
   rests 565 of 18,884 compare points on 20,000 random cycles (P19: 292).
+- Run T39: ``SIGNOFF PASS clu_top: 31 passed`` (the lock and the record
+  included): setup +0.0528 ns (slow), hold +0.0506 ns (fast, shift mode,
+  ``u_coarse_hist/ring_sum[330]$_DFF_P_/SCD``) and +0.0536 ns at slow,
+  power 432.9 mW, drop 0.732% (VDD), 0.143% (VDDP), 0.413% (VSS), port skew
+  0.151 ns, 66,428 placed cells. The ECO stage's final extraction read the
+  same endpoint at +0.0506 ns with the same arrival, 1.9344 ns.
+- Own checks in the same ``make signoff``, each with exit status 0: scan
+  shift (``SCAN PASS``, 4 and 20 chains), clamps (``CLAMPS PASS``, 90 of 95
+  bits of each partition), ``FOURSTATE PASS``, the ring proof (``PASS``),
+  flat timing in every mode and corner (``FLAT PASS``: setup +0.053 ns,
+  hold +0.044 ns at fast, +0.054 ns at slow) and the stricter antenna deck
+  (``ANTENNA PASS: no item in any rule``). The log holds no failed step and
+  no make error; the command's own exit status was not captured.
+- ``signoff run signoff/clu_top.toml --release`` on run T39 (own output
+  folder): ``SIGNOFF PASS clu_top: 31 passed``.
+- ``make handoff`` on runs P20 and T39: ``HANDOFF PASS clu_part: 0
+  failed`` and ``HANDOFF PASS clu_top: 0 failed``, with ``LEF antenna
+  values on every signal pin`` at both levels.
 - Run T39, route stage (FLW-0946): routed, before its repair, setup
   +0.018 and hold -0.161 ns; repaired on the estimates +0.055 and +0.050;
   routed again after the repair +0.047 and +0.004 ns.
@@ -234,5 +252,13 @@ T39 was signed off; a third rebuild was not run.
 Not run or not checked
 ======================
 
-- Runs T36 and T41 were not run through sign-off.
+- Runs T36, T40 and T41 were not run through sign-off.
 - Runs T37 and T38 were stopped before their probe.
+- The route stage does not repeat (section 1); only two rebuilds were
+  compared, not three.
+- The release run's clone was brought from d04f49e to aaafd5d during the
+  run (before the top's first step), so the run is not one of a single
+  commit from its start.
+- The ECO stage's RSZ-0074 stop (section 3) and run T40's ORD-2018 stop
+  were not traced.
+- The extra DRC rules (``make top-drc-extra``) on run T39 were started after its sign-off; their result is given below if it came in time.
