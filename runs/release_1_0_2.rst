@@ -261,4 +261,7 @@ Not run or not checked
   commit from its start.
 - The ECO stage's RSZ-0074 stop (section 3) and run T40's ORD-2018 stop
   were not traced.
-- The extra DRC rules (``make top-drc-extra``) on run T39 were started after its sign-off; their result is given below if it came in time.
+- The extra DRC rules (``make top-drc-extra``, 4 cores) on run T39 were
+  started after its sign-off and had not ended after 90 minutes, when the
+  records were closed; their result is not known. They passed on release
+  1.0.1's run T33.
