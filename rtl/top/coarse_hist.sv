@@ -139,14 +139,15 @@ module coarse_hist (
   // merge stage's cycle is taken from the write data, and one written in
   // the cycle before from the held data, record 1 first as in the bank.
   // A beat of a new event reads the bank as empty while the previous
-  // event is still in it.
+  // event is still in it: while the write stage holds the previous event's
+  // last beat, the beat in the merge stage is the new event's first and
+  // reads empty; in the cycle after (due), the write stage already holds
+  // the new event's first beat and is forwarded, while the held data and
+  // the bank still belong to the previous event and read empty.
   logic [1:0]        read_valid;
   logic [1:0][21:0]  read_sum;
   logic [1:0][11:0]  read_peak;
   logic [1:0][1:0]   read_corner;
-  logic              stale;
-
-  assign stale = due | (write_valid & write_last);
 
   for (genvar r = 0; r < 2; r++) begin : g_read
     logic [SLICES-1:0]        group_valid;
@@ -214,7 +215,7 @@ module coarse_hist (
     end
 
     always_ff @(posedge clk) begin
-      if (stale) begin
+      if (write_valid & write_last) begin
         read_valid[r] <= 1'b0;
         read_sum[r]   <= 22'd0;
       end else if (now_second) begin
@@ -227,6 +228,9 @@ module coarse_hist (
         read_sum[r]    <= sum_first;
         read_peak[r]   <= peak_first;
         read_corner[r] <= corner_first;
+      end else if (due) begin
+        read_valid[r] <= 1'b0;
+        read_sum[r]   <= 22'd0;
       end else if (held_second) begin
         read_valid[r]  <= 1'b1;
         read_sum[r]    <= held_sum_second;

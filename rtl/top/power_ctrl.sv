@@ -50,7 +50,9 @@ module power_ctrl (
   // The clamps close on the cycle after the synchronizer shows the fall,
   // within three cycles of the pin
   assign fall        = ~vddp & (state != OFF) & (state != ISOLATED) & (state != RESET);
-  assign part_ready  = (state == ON) & part_on;
+  // The link closes at the edge that registers rail_lost, so that no event
+  // begins after the loading event has been marked for dropping
+  assign part_ready  = (state == ON) & part_on & ~fall;
   assign status_off  = state == OFF;
   assign status_on   = state == ON;
   assign status_vddp = vddp;
