@@ -212,14 +212,20 @@ its corner alone, because with several corners loaded ``write_timing_model``
 gives every view the slow corner's clock-to-output. Without a sign-off run's
 parasitics, ``make handoff`` extracts with the flow's rules, which are
 nominal, and scales the extracted capacitance by the factor in the table.
+The flow, the sign-off runs, flat timing and the hand-off views all read the
+flow platform's copy of the standard-cell Liberty, revision 0.1.3, whose
+revision the table gives with each corner. The kit itself holds revision
+0.1.4, in which nine cells have other pin capacitances and ten have other
+delay, transition or constraint tables, among them the flops sg13g2_dfrbpq
+and sg13g2_sdfrbp at both drives.
 
-======  ===================  ==========================  ============================  ===========
-Corner  Cells                Supply, temperature         SRAM view                     Capacitance
-======  ===================  ==========================  ============================  ===========
-slow    slow_1p08V_125C      1.08 V, 125 C               slow_1p08V_125C               1.12
-typ     typ_1p20V_25C        1.20 V, 25 C                typ_1p20V_25C                 1.00
-fast    fast_1p32V_m40C      1.32 V, -40 C               fast_1p32V_m55C               0.88
-======  ===================  ==========================  ============================  ===========
+======  =========================  ====================  ======================  ===========
+Corner  Cells (Liberty revision)   Supply, temperature   SRAM view               Capacitance
+======  =========================  ====================  ======================  ===========
+slow    slow_1p08V_125C (0.1.3)    1.08 V, 125 C         slow_1p08V_125C         1.12
+typ     typ_1p20V_25C (0.1.3)      1.20 V, 25 C          typ_1p20V_25C           1.00
+fast    fast_1p32V_m40C (0.1.3)    1.32 V, -40 C         fast_1p32V_m55C         0.88
+======  =========================  ====================  ======================  ===========
 
 The views are timed in the functional mode, from the level's functional SDC
 with its ``set_driving_cell`` lines left out, because ``write_timing_model``

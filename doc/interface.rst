@@ -134,7 +134,8 @@ At an event boundary ``cell_ready`` is 0 in each of the following cases:
 - The partitions are not on, or CTRL.part_on is 0 (section 8).
 - A rail loss is signalled in this cycle, or an event is still being taken and
   dropped after one.
-- End records of discarded events are still waiting for the output.
+- End records of discarded events have not all been handed to the link
+  transmitter.
 - A finished event waits for the histogram's seed bank, which takes one event
   at a time and is still busy with an earlier one.
 - It is the cycle after a one-beat event.
@@ -146,7 +147,8 @@ At an event boundary ``cell_ready`` is 0 in each of the following cases:
 the link opens only once the partitions are on. With ``vddp_good`` at 1 and
 CTRL.part_on at its reset value of 1, that takes the reset synchronizer (two
 cycles), the ``vddp_good`` synchronizer (two cycles) and the power-up sequence
-(section 8), and ``cell_ready`` rises 25 ``clk`` cycles after the release.
+(section 8), and the first beat can be taken at the 25th rising ``clk`` edge
+after the release.
 
 The first record accepted after a core reset starts a new event. A source that
 was in the middle of an event when ``rst_n`` was asserted must restart its
@@ -323,7 +325,9 @@ one ``clk`` cycle, and its acknowledge crosses a two-flop synchronizer back to
 = 1, so the access starts in the setup phase. At the nominal clocks an access
 takes five ``pclk`` cycles including its setup phase (three wait states), and
 up to six when it directly follows another access, because a request waits
-for the previous acknowledge to fall.
+for the previous acknowledge to fall. ``pclk`` may run at 33.333 ns or any
+longer period, in any phase to ``clk``. The access lengths above are those at
+33.333 ns.
 
 A write takes effect in the ``clk`` cycle in which the core performs it,
 before ``pready`` is returned. ``pready`` is 1 for one ``pclk`` cycle, and
@@ -337,9 +341,10 @@ Only bit 0 of ``pwdata`` is used.
 
 ``pready`` is 0 while ``presetn`` is asserted. After its release the slave
 takes a request from the fifth ``pclk`` edge on, after the reset synchronizer
-and two cycles in which the acknowledge of an abandoned access settles. While
-``rst_n`` is asserted an access waits, with ``pready`` 0, until the core leaves
-reset, and then completes. Every register is reset by ``rst_n`` alone, and
+and two cycles in which the acknowledge of an abandoned access settles. An
+access that the core has already performed when ``rst_n`` is asserted completes
+within three ``pclk`` cycles. Any other access waits, with ``pready`` 0, until
+the core leaves reset, and then completes. Every register is reset by ``rst_n`` alone, and
 ``presetn`` resets only the APB side of the handshake.
 
 7.2 Register map
@@ -429,16 +434,22 @@ following table.
 +--------------------------------+----------------------------------------------------------------+
 | vddp_good rises, part_on is 1  | After the synchronizer the partition clock runs, the partition |
 |                                | reset is held 16 cycles and released, the clamps release two   |
-|                                | cycles later, STATUS.on is 1 and cell_ready rises.             |
+|                                | cycles later, STATUS.on is 1 and cell_ready rises. With        |
+|                                | nothing of section 3.3 holding the link, the first beat can be |
+|                                | taken at the 23rd rising clk edge after vddp_good rises.       |
 +--------------------------------+----------------------------------------------------------------+
 | vddp_good falls in ON or DRAIN | The clamps assert within three cycles of the pin, the          |
 |                                | partition reset and clock gate follow one cycle apart, and the |
 |                                | loading event is received and dropped up to its last record.   |
 |                                | cell_ready then stays 0 until the power-up sequence has run.   |
+|                                | An event can still begin at the third rising clk edge after    |
+|                                | the fall, and such an event is discarded.                      |
 +--------------------------------+----------------------------------------------------------------+
 | vddp_good falls in WAKE or     | The sequence goes through ISOLATED and RESET to OFF, with no   |
 | RELEASE                        | event discarded and FLAGS.lost unchanged.                      |
 +--------------------------------+----------------------------------------------------------------+
+
+Once ``vddp_good`` falls, it stays low for at least three ``clk`` cycles.
 
 On a rail loss in ON or DRAIN every event that was loading, in process or
 waiting for its credits is discarded. Each gives an end record with
@@ -505,9 +516,11 @@ resolves them as given in the following table.
 | Two writes for one partition in    | Port A takes channel 0 and port B channel 1, and the           |
 | one cycle                          | partition's lanes skip their read.                             |
 +------------------------------------+----------------------------------------------------------------+
-| Core reset (rst_n) during an APB   | The access waits and then completes. A write that the core had |
-| access                             | taken but whose acknowledge had not reached the APB side is    |
-|                                    | applied again after the reset.                                 |
+| Core reset (rst_n) during an APB   | An access that the core had already performed completes within |
+| access                             | three pclk cycles, and any other waits and then completes      |
+|                                    | (section 7.1). A write that the core had already acknowledged  |
+|                                    | is either cleared by the reset or applied again after it, so   |
+|                                    | the host reads the register back.                              |
 +------------------------------------+----------------------------------------------------------------+
 | presetn during an APB access       | The access is abandoned and must be started again. A write     |
 |                                    | that the core had taken stays applied. A request still in its  |
