@@ -35,11 +35,13 @@ ci:
 	$(MAKE) -j2 ci-function ci-flow
 
 # lock, design, bench, coverage and mutants of the whole RTL, then the smoke
-# run, which the sign-off bench list leaves out because it holds twelve runs
+# run, which the sign-off bench list leaves out because it holds twelve runs,
+# and the hand-off UPF writer and check on a small netlist
 ci-function:
 	signoff run signoff/clu_top.toml --only lock,design,bench,coverage,mutants \
 		--out $(CI_OUT)/ci_function -j 4
 	$(MAKE) sim TEST=smoke
+	$(PYTHON) tests/unit/test_upf.py
 
 # partition placed, then its checks beside the top's synthesis
 ci-flow:

@@ -347,11 +347,19 @@ part     u_part0, u_part1, u_part2,      partitions:      on in func, off (CORRU
 =======  ==============================  ===============  ===========================
 
 The isolation is the clamps already in the RTL, one AND cell (``clamp_and``)
-on every partition output, in the top and on VDD. The UPF names them under
-``-instance`` with clamp value 0, location parent and the isolation signal
-``u_power_ctrl/clamp_release``, active low. The clamps pass while that
-register is 1 and hold 0 while it is 0, and ``test_mode`` holds them open.
-No level shifters are needed, because VDD and VDDP are the same voltage.
+on every partition output, in the top and on VDD. Each partition's clamps
+share one enable, ``clamp_release | test_mode``, so they pass while
+``power_ctrl``'s clamp_release register is 1 or ``test_mode`` is 1, and hold
+0 otherwise. The UPF has one isolation strategy for each partition, with
+clamp value 0, location parent and that enable as the isolation signal,
+active low. The source ``upf/clu_top.upf`` names the RTL's 95 clamps of each
+partition and their RTL enable. The delivered ``clu_top.upf`` is written by
+``flow/handoff/upf.py`` from the delivered netlist. It lists exactly the
+clamps that the netlist holds, since the flow removes those on the unloaded
+``credit_index`` outputs, and names as isolation signal the net that drives
+their enable pins, traced back through buffers to the OR of clamp_release and
+``test_mode``. No level shifters are needed, because VDD and VDDP are the
+same voltage.
 
 5.2 Sequences
 -------------
@@ -508,7 +516,9 @@ the pin map with the abstract's pins, the supply pins with those of the
 level, the Liberty voltages with their corners, the mean clock-to-output
 from fast to slow (which catches a view written with several corners
 loaded), the SPEF's design and nets, every mode's SDC and its sourced files,
-the UPF against its source, and the scan chains against the scan inputs.
+the UPF against its source outside the isolation section and its isolation
+instances and signal against the delivered netlist's clamps and their enable
+net, and the scan chains against the scan inputs.
 
 On run P10's partition and run T19's top, with the sign-off parasitics of
 both runs, each of the top's view runs stopped on error FLW-0984, because
@@ -595,11 +605,10 @@ under the straps        own straps and not under the top's TopMetal2 straps, whi
                         straps
 tests                   mutant survivors, 4 of 30 and 1 of 20 control in the top,   T39 and P20 sign-off
                         3 of 30 and 3 of 20 control in the partition
-UPF (hand-off)          the UPF names 380 clamps by their RTL hierarchy, while the  T39 final netlist
-                        final netlist is flat and holds 360, since the flow
-                        removed the 20 unloaded ``credit_index`` clamps. No tool
-                        has read the UPF, and the sign-off command does not judge
-                        it.
+UPF (hand-off)          no power-aware tool has read the delivered UPF, and the     T43 hand-off
+                        sign-off command does not judge it. The hand-off check
+                        compares only its isolation instances and signal with
+                        the delivered netlist.
 Liberty (hand-off)      the supplies are written as plain input pins without arcs,  hand-off run, P10
                         not as supply pins, and no view exists for shift or
                         sum_only

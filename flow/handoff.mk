@@ -134,9 +134,9 @@ endef
 $(eval $(call handoff_level,clu_part))
 $(eval $(call handoff_level,clu_top))
 
-$(HANDOFF_DIR)/clu_top/clu_top.upf: $(HANDOFF_UPF)
-	mkdir -p $(dir $@)
-	cp $< $@
+$(HANDOFF_DIR)/clu_top/clu_top.upf: $(HANDOFF_UPF) $(HANDOFF_DIR)/clu_top/clu_top.v flow/handoff/upf.py \
+		flow/handoff/netlist_clamps.py
+	$(PYTHON) flow/handoff/upf.py --source $(HANDOFF_UPF) --netlist $(HANDOFF_DIR)/clu_top/clu_top.v --out $@
 
 # ------------------------------------------------------------
 # Checks

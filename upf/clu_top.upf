@@ -36,19 +36,21 @@ create_power_domain part -elements {u_part0 u_part1 u_part2 u_part3} -supply {pr
 # ------------------------------------------------------------
 
 # The clamps are already in the RTL: one clamp_and on every output of each
-# partition, in the top on VDD. They pass while power_ctrl's clamp_release
-# register is 1, and hold 0 while it is 0.
-set clamp_cells {}
+# partition, in the top on VDD. Each partition's clamps share one enable,
+# clamp_release | test_mode, so they pass while power_ctrl's clamp_release
+# register is 1 or test_mode is 1, and hold 0 otherwise. The hand-off
+# rewrites this section for the delivered netlist, whose flow removed the
+# unloaded credit_index clamps.
 for {set partition 0} {$partition < 4} {incr partition} {
+  set clamp_cells {}
   for {set bit 0} {$bit < 95} {incr bit} {
     lappend clamp_cells [list g_part\[$partition\]/u_part_clamp/g_bit\[$bit\]/u_and/u_cell X]
   }
+  set_isolation partition_outputs_$partition -domain part -applies_to outputs \
+    -isolation_supply always_on -clamp_value 0 -location parent \
+    -isolation_signal g_part\[$partition\]/u_part_clamp/enable -isolation_sense low \
+    -instance $clamp_cells
 }
-
-set_isolation partition_outputs -domain part -applies_to outputs \
-  -isolation_supply always_on -clamp_value 0 -location parent \
-  -isolation_signal u_power_ctrl/clamp_release -isolation_sense low \
-  -instance $clamp_cells
 
 # ------------------------------------------------------------
 # Power states

@@ -4,8 +4,34 @@
 # ============================================================
 
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 
-# Clock of each unstitched scan flop
+proc flop_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc pin_centre {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc manhattan {points} {
+  set length 0
+  set previous [lindex $points 0]
+  foreach point [lrange $points 1 end] {
+    incr length [expr {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
+    set previous $point
+  }
+  return $length
+}
+
+# ------------------------------------------------------------
+# Scan flops by clock and clock-gate group
+# ------------------------------------------------------------
+
+# Each entry is {x y inst group}; the group is the net on the flop's clock
+# pin, which before the tree is the root clock or one clock gate's output.
 set chains [dict create clk {} pclk {}]
 foreach inst [$block getInsts] {
   if {![string match "sg13g2_sdfrbpq_*" [[$inst getMaster] getName]]} continue
@@ -14,22 +40,110 @@ foreach inst [$block getInsts] {
   if {[llength $clocks] != 1 || ![dict exists $chains $clocks]} {
     utl::error FLW 921 "Scan flop [$inst getName] is clocked by '$clocks'."
   }
-  lassign [$inst getLocation] x y
-  dict lappend chains $clocks [list $x $y $inst]
+  lassign [flop_centre $inst] x y
+  dict lappend chains $clocks [list $x $y $inst [[[$inst findITerm CLK] getNet] getName]]
 }
 
-# Chains 16 to 18 take the clk flops in turn from west to east, so that
-# each runs the spine's length from the west scan_in pins to the east
-# scan_out pins; chain 19 takes the pclk flops.
-set order [dict create 16 {} 17 {} 18 {} 19 {}]
+foreach chain {16 17 18 19} {
+  set scan_in($chain)  [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out($chain) [$block findBTerm "scan_out\[$chain\]"]
+  if {$scan_in($chain) eq "NULL" || $scan_out($chain) eq "NULL"} {
+    utl::error FLW 923 "Scan ports of chain $chain are missing."
+  }
+}
+
+# ------------------------------------------------------------
+# Serpentine order of the clk flops
+# ------------------------------------------------------------
+
+# The spine is long and low, so each of chains 16 to 18 takes one band of
+# it by y, in the order of its scan_in pin, and runs the band in an odd
+# number of strips, west to east and back, so that it still ends at the east
+# scan_out pins. The strip count balances the strips' length against the
+# hops across a strip. Within a window of 20 um along a strip, flops of the
+# clock-gate group that the chain is on come first, so that consecutive
+# flops share a tree branch wherever the placement allows.
+set clk_flops [lsort -integer -index 1 [dict get $chains clk]]
+set xs        [lmap flop $clk_flops {lindex $flop 0}]
+set width     [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+set west      [tcl::mathfunc::min {*}$xs]
+set window    [expr {20 * $dbu}]
+set count     [llength $clk_flops]
+set by_pin    [lsort -integer -index 1 [lmap chain {16 17 18} {list $chain [lindex [pin_centre $scan_in($chain)] 1]}]]
+set order     [dict create 16 {} 17 {} 18 {} 19 {}]
+set x_order   [dict create 16 {} 17 {} 18 {}]
+
+foreach band {0 1 2} {
+  set chain [lindex $by_pin $band 0]
+  set flops [lrange $clk_flops [expr {$band * $count / 3}] [expr {($band + 1) * $count / 3 - 1}]]
+  set ys    [lmap flop $flops {lindex $flop 1}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set strips [expr {max(1, round(sqrt([llength $flops] * $height / (3.0 * max($width, 1)))))}]
+  if {$strips % 2 == 0} { incr strips }
+
+  set group ""
+  for {set strip 0} {$strip < $strips} {incr strip} {
+    set members [lrange $flops [expr {$strip * [llength $flops] / $strips}] [expr {($strip + 1) * [llength $flops] / $strips - 1}]]
+    set eastward [expr {$strip % 2 == 0}]
+
+    # Windows along the strip in its direction
+    set windows [dict create]
+    foreach flop $members {
+      set slot [expr {([lindex $flop 0] - $west) / $window}]
+      dict lappend windows [expr {$eastward ? $slot : -$slot}] $flop
+    }
+    foreach slot [lsort -integer [dict keys $windows]] {
+      set left [dict get $windows $slot]
+      while {[llength $left]} {
+        set same [lsearch -all -inline -exact -index 3 $left $group]
+        if {![llength $same]} {
+          set group [lindex [lsort -index 3 $left] 0 3]
+          set same [lsearch -all -inline -exact -index 3 $left $group]
+        }
+        set same [lsort -integer -index 0 $same]
+        if {!$eastward} { set same [lreverse $same] }
+        foreach flop $same { dict lappend order $chain $flop }
+        set left [lsearch -all -inline -not -exact -index 3 $left $group]
+      }
+    }
+  }
+}
+
+# The flops in x order dealt to the three chains in turn, for the log's
+# comparison only
 set index 0
-foreach entry [lsort -integer -index 0 [dict get $chains clk]] {
-  dict lappend order [expr {16 + $index % 3}] [lindex $entry 2]
+foreach flop [lsort -integer -index 0 $clk_flops] {
+  dict lappend x_order [expr {16 + $index % 3}] $flop
   incr index
 }
-foreach entry [lsort -integer -index 0 [dict get $chains pclk]] {
-  dict lappend order 19 [lindex $entry 2]
+
+# ------------------------------------------------------------
+# Nearest-neighbour order of the pclk flops
+# ------------------------------------------------------------
+
+lassign [pin_centre $scan_in(19)] x y
+set left [dict get $chains pclk]
+while {[llength $left]} {
+  set best      0
+  set best_dist inf
+  set index     0
+  foreach flop $left {
+    set dist [expr {abs([lindex $flop 0] - $x) + abs([lindex $flop 1] - $y)}]
+    if {$dist < $best_dist} {
+      set best_dist $dist
+      set best      $index
+    }
+    incr index
+  }
+  set flop [lindex $left $best]
+  lassign $flop x y
+  set left [lreplace $left $best $best]
+  dict lappend order 19 $flop
 }
+
+# ------------------------------------------------------------
+# Connect the chains
+# ------------------------------------------------------------
 
 proc output_net {iterm} {
   set net [$iterm getNet]
@@ -41,6 +155,8 @@ proc output_net {iterm} {
   return $net
 }
 
+set total 0
+set total_x 0
 dict for {chain flops} $order {
   if {![llength $flops]} {
     utl::error FLW 922 "Scan chain $chain has no flop."
@@ -53,9 +169,16 @@ dict for {chain flops} $order {
     set previous [odb::dbNet_create $block "scan_in_$chain"]
     $port connect $previous
   }
-  foreach inst $flops {
+  set changes 0
+  set group [lindex $flops 0 3]
+  foreach flop $flops {
+    set inst [lindex $flop 2]
     [$inst findITerm SCD] connect $previous
     set previous [output_net [$inst findITerm Q]]
+    if {[lindex $flop 3] ne $group} {
+      incr changes
+      set group [lindex $flop 3]
+    }
   }
 
   # The last flop to scan_out, in place of the RTL's tie
@@ -68,5 +191,22 @@ dict for {chain flops} $order {
     odb::dbInst_destroy $tie
     odb::dbNet_destroy $tie_net
   }
-  puts "Scan: chain $chain holds [llength $flops] flops"
+
+  # Placement length, pin to pin, against the flops in x order
+  set points [concat [list [pin_centre $scan_in($chain)]] [lmap flop $flops {lrange $flop 0 1}] \
+                     [list [pin_centre $scan_out($chain)]]]
+  set length [manhattan $points]
+  incr total $length
+  set compare ""
+  if {[dict exists $x_order $chain]} {
+    set points [concat [list [pin_centre $scan_in($chain)]] [lmap flop [dict get $x_order $chain] {lrange $flop 0 1}] \
+                       [list [pin_centre $scan_out($chain)]]]
+    set length_x [manhattan $points]
+    incr total_x $length_x
+    set compare [format ", %.0f um in x order" [expr {$length_x / double($dbu)}]]
+  }
+  puts [format "Scan: chain %d holds %d flops, %d clock-gate changes, %.0f um placed%s" \
+          $chain [llength $flops] $changes [expr {$length / double($dbu)}] $compare]
 }
+puts [format "Scan: chains 16 to 19 %.0f um placed, chains 16 to 18 %.0f um in x order" \
+        [expr {$total / double($dbu)}] [expr {$total_x / double($dbu)}]]

@@ -173,3 +173,16 @@ top-eco:
 	$(ORFS_TOP) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_final.sdc do-6_report do-gds
 	TOP_ODB=$(TOP_ECO_RESULTS)/6_final.odb TOP_DEF=$(TOP_ECO_RESULTS)/6_final.def TOP_IMAGE=$(TOP_BUILD)/clu_top_$(TOP_ECO_VARIANT).png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(TOP_CORES) -exit flow/clu_top/snapshot.tcl
+
+# ------------------------------------------------------------
+# Scan hop length
+# ------------------------------------------------------------
+
+# Pin-to-pin length of every hop into a top scan flop, of the repaired top
+# unless TOP_SCAN_DB names another database
+TOP_SCAN_DB ?= $(TOP_ECO_RESULTS)/6_final.odb
+.PHONY: top-scan-length
+top-scan-length:
+	SCAN_LENGTH_DB=$(TOP_SCAN_DB) openroad -no_init -exit flow/clu_top/scan_length.tcl > $(TOP_BUILD)/scan_length.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/scan_length.log; exit 1; }
+	grep '^Scan wire' $(TOP_BUILD)/scan_length.log

@@ -11,6 +11,8 @@ import re
 import statistics
 import sys
 
+import netlist_clamps
+
 VOLTAGE = {"slow": 1.08, "typ": 1.20, "fast": 1.32}
 
 parser = argparse.ArgumentParser()
@@ -190,9 +192,16 @@ for mode in arguments.modes:
     report(not missing and "create_clock" in sdc, f"sdc/{name}_{mode}.sdc with its clocks and sourced files"
            + (f", missing {missing}" if missing else ""))
 
+# The delivered UPF against its source and the delivered netlist
 if arguments.upf:
-    upf = folder / arguments.upf.name
-    report(upf.is_file() and filecmp.cmp(upf, arguments.upf, shallow=False), f"{upf.name} equal to {arguments.upf}")
+    upf = text_of(folder / arguments.upf.name)
+    netlist_path = folder / f"{name}.v"
+    if upf is not None and netlist_path.is_file():
+        for passed, text in netlist_clamps.check_upf(upf, arguments.upf.read_text(),
+                                                     netlist_clamps.read_netlist(netlist_path)):
+            report(passed, f"{arguments.upf.name} {text}")
+    else:
+        report(False, f"missing {netlist_path} or {arguments.upf.name} for the power intent")
 
 # ------------------------------------------------------------
 # Scan chains
