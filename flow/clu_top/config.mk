@@ -216,7 +216,8 @@ TOP_STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/$(FLOW_VARIA
 
 $(TOP_STAGE_RESULTS)/2_2_floorplan_macro.odb: $(MACRO_PLACEMENT_TCL) $(TOP_FLOW)/netlist.tcl
 $(TOP_STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(PDN_TCL) $(POST_PDN_TCL) $(TOP_FLOW)/straps.tcl
-$(TOP_STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(FASTROUTE_TCL) $(TOP_FLOW)/part_gates.tcl
+$(TOP_STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(FASTROUTE_TCL) $(TOP_FLOW)/part_gates.tcl \
+  $(TOP_FLOW)/blockages.tcl $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/regions_release.tcl
 $(TOP_STAGE_RESULTS)/3_4_place_resized.odb: $(LAYER_PARASITICS_FILE)
 $(TOP_STAGE_RESULTS)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL)
 $(TOP_STAGE_RESULTS)/4_1_cts.odb: $(POST_CTS_TCL) $(TOP_FLOW)/clock_moves.tcl
