@@ -938,6 +938,164 @@ def bincounts_case():
 
 
 # ============================================================
+# Back-to-back events
+# ============================================================
+
+# Idle cycles before the first event of each pair, enough for both halves
+# to be free when it ends, so that the second event follows at full rate
+PAIR_SETTLE   = 1500
+PAIR_COUNT    = 24
+PAIR_ATTEMPTS = 200
+PAIR_MINIMUM  = 18
+
+# Every fourth random pair reuses the coarse bin at beat 2 instead of beat 1
+PAIR_LATE     = 4
+
+
+def coarse_of(cell):
+    return model.coarse_index(model.bin_column(cell.x), model.bin_row(cell.y))
+
+
+def event_words(placements, histogram):
+    """Records of event 0 from its placements and a given histogram."""
+    memories = model.load_memories(placements)
+    lanes = model.run_lanes(memories, model.select_seeds(histogram))
+    merged, _ = model.merge_modes(model.live_modes(lanes))
+    credits = model.credit_cells(memories, merged)
+    clusters = model.collect_clusters(merged, credits)
+    end_record = model.EndRecord(sum(credit.uncredited_energy for credit in credits),
+                                 sum(credit.uncredited_count for credit in credits),
+                                 len(clusters), 0, False)
+    return [model.pack_cluster_record(cluster) for cluster in clusters] + [model.pack_end_record(end_record)]
+
+
+def reused_beat(cells):
+    """The first of beats 1 and 2 that puts a cell into a coarse bin of
+    beat 0, or None. Every record holds a cell."""
+    first = {coarse_of(cell) for cell in cells[:2] if cell.x < model.X_LIMIT}
+    for beat in (1, 2):
+        if any(coarse_of(cell) in first for cell in cells[2 * beat:2 * beat + 2] if cell.x < model.X_LIMIT):
+            return beat
+    return None
+
+
+def first_beat_decides(cells, beat):
+    """Whether the records change when the histogram misses the first
+    beat's share of the coarse bins that the given beat reuses."""
+    placements = model.allocate_slots(cells)
+    words = model.model_event(cells).words
+    assert event_words(placements, model.build_histogram(placements)) == words, "event_words differs from the model"
+    reused = {coarse_of(cell) for cell in cells[2 * beat:2 * beat + 2] if cell.x < model.X_LIMIT}
+    kept = [placement for number, placement in enumerate(placements)
+            if number >= 2 or placement.outcome == model.RANGE or coarse_of(placement.cell) not in reused]
+    return event_words(placements, model.build_histogram(kept)) != words
+
+
+def directed_pair():
+    """A two-beat event, then an event whose second beat adds a weak cell
+    to the coarse bin of its first beat's two strong cells. Coarse bin 0
+    of slice 0 then holds 8,290 and seeds lane 0, coarse bin 11 holds
+    4,000 and seeds lane 1."""
+    leading = [Cell(500, 200, 200), Cell(600, 210, 210), Cell(700, 220, 220)]
+    following = [Cell(4095, 10, 10), Cell(4095, 12, 20), Cell(100, 14, 30), Cell(1000, 70, 400),
+                 Cell(1000, 72, 410), Cell(1000, 74, 420), Cell(1000, 76, 430)]
+    return leading, following
+
+
+def check_directed_following(result):
+    coarse = result.histogram[0]
+    assert (coarse[0].energy_sum, coarse[11].energy_sum) == (8290, 4000), coarse
+    assert [(seed.lane, seed.coarse_index) for seed in result.seeds[0]] == [(0, 0), (1, 11)], result.seeds[0]
+    assert sorted(cluster.energy for cluster in result.clusters) == [4000, 8290], result.clusters
+
+
+def leading_cells(rng, slice_number, index):
+    """First event of a pair, 4 to 16 cells. Its last cell falls in the
+    coarse bin that the second event opens in about half of the pairs."""
+    count = rng.randint(4, 16)
+    cells = shower(rng, rng.uniform(0, X_HIGH), rng.uniform(0, Y_HIGH), rng.randint(300, 3000), count - 1)
+    if rng.random() < 0.5:
+        cells.append(coarse_cell(rng, slice_number, index, rng.randint(100, 3000)))
+    else:
+        cells += noise(rng, 1)
+    return cells
+
+
+def following_cells(rng, slice_number, index, beat):
+    """Second event of a pair, 7 to 60 cells. Beat 0 holds two strong cells
+    of one coarse bin, the given later beat adds a weak cell to it, and
+    rival coarse bins of the same slice compete for the lanes."""
+    opening = [coarse_cell(rng, slice_number, index, rng.randint(1200, 4095)) for _ in range(2)]
+    reuse = coarse_cell(rng, slice_number, index, rng.randint(0, 600))
+
+    rest = []
+    others = [number for number in range(model.COARSE_BINS) if number != index]
+    for rival in rng.sample(others, rng.randint(2, 6)):
+        rest += [coarse_cell(rng, slice_number, rival, rng.randint(100, 2000)) for _ in range(rng.randint(1, 4))]
+    for _ in range(rng.randint(0, 3)):
+        rest += shower(rng, rng.uniform(0, X_HIGH), rng.uniform(0, Y_HIGH), rng.randint(300, 3000),
+                       rng.randint(3, 12))
+    rest = [cell for cell in rest if coarse_of(cell) != (slice_number, index)]
+    rng.shuffle(rest)
+    rest = rest[:57]
+    while len(rest) < 4:
+        rest.append(coarse_cell(rng, slice_number, others[len(rest)], rng.randint(100, 2000)))
+
+    # The reused coarse bin gets nothing else before the given beat.
+    place = 2 * beat + rng.randrange(2)
+    cells = opening + rest[:place - 2] + [reuse] + rest[place - 2:]
+    return cells
+
+
+def check_back_to_back(pairs):
+    """At least PAIR_MINIMUM second events whose beat 1 reuses a coarse bin
+    of beat 0 and whose records depend on beat 0's share there, one that
+    reuses it at beat 2, and a first event of two beats or more in every
+    pair."""
+    shown = 0
+    late = 0
+    for leading, following in pairs:
+        assert len(leading) >= 3, "a one-beat first event pauses the link"
+        beat = reused_beat(following)
+        if beat == 1 and first_beat_decides(following, 1):
+            shown += 1
+        elif beat == 2:
+            late += 1
+    assert shown >= PAIR_MINIMUM, f"{shown} pairs show the first beat's share at beat 1"
+    assert late >= 1, "no pair reuses the first beat's coarse bin at beat 2"
+
+
+def backtoback_case():
+    rng = random.Random(1301)
+    case = Case("backtoback")
+
+    leading, following = directed_pair()
+    pairs = [(leading, following)]
+    case.add_cells(leading, gap=PAIR_SETTLE)
+    case.add_cells(following)
+    case.expect(1, check_directed_following)
+
+    # Random pairs
+    for pair in range(PAIR_COUNT):
+        slice_number = rng.randrange(model.PARTITIONS)
+        index = rng.randrange(model.COARSE_BINS)
+        beat = 2 if pair % PAIR_LATE == PAIR_LATE - 1 else 1
+        for _ in range(PAIR_ATTEMPTS):
+            following = following_cells(rng, slice_number, index, beat)
+            if reused_beat(following) == beat and (beat == 2 or first_beat_decides(following, 1)):
+                break
+        else:
+            raise AssertionError(f"backtoback pair {pair}: no event found in {PAIR_ATTEMPTS} attempts")
+        leading = leading_cells(rng, slice_number, index)
+        pairs.append((leading, following))
+        case.add_cells(leading, gap=PAIR_SETTLE)
+        case.add_cells(following)
+
+    check_back_to_back(pairs)
+    return case
+
+
+# ============================================================
 # Reset, power and sum-only traffic
 # ============================================================
 
@@ -953,6 +1111,23 @@ def sumonly_case():
     case = Case("sumonly")
     case.add_cells(shower(rng, 150, 300, 2500, 14) + noise(rng, 5))
     case.add_cells(shower(rng, 330, 80, 1800, 10) + shower(rng, 30, 480, 900, 6), gap=10)
+    return case
+
+
+RAIL_START_EVENTS = 12
+
+
+def rail_start_case():
+    """Events of 20 to 60 cells without gaps, each with a cluster record,
+    so that a discarded event differs from a sent one."""
+    rng = random.Random(1401)
+    case = Case("rail_start")
+    for _ in range(RAIL_START_EVENTS):
+        case.add_cells(shower_event(rng, rng.randint(20, 60), shower_low=1, shower_high=3))
+
+    for number, result in enumerate(case.results()):
+        assert 20 <= len(result.cells) <= 60, f"rail_start event {number} has {len(result.cells)} cells"
+        assert result.clusters, f"rail_start event {number} has no cluster record"
     return case
 
 
@@ -1008,7 +1183,7 @@ CASES = (smoke_case, workload_case, random_case, backpressure_case, fullbins_cas
          modes_case, zeroweight_case,
          lambda: medium_case("reset", 909, 8),
          lambda: medium_case("power", 1001, 8),
-         sumonly_case, bincounts_case)
+         sumonly_case, bincounts_case, backtoback_case, rail_start_case)
 
 
 def main():

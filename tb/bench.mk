@@ -7,7 +7,8 @@ TB_DIR      := $(BUILD)/tb
 TB_BIN      := $(TB_DIR)/obj/clu_tb
 TB_THREADS  ?= 4
 TB_TESTS    := smoke workload random backpressure fullbins edges modes zeroweight \
-               core_reset apb_reset power rail_credits sumonly sweep_writes bincounts
+               core_reset apb_reset power rail_credits sumonly sweep_writes bincounts \
+               backtoback rail_start
 TEST        ?= $(TB_TESTS)
 PERIOD_NS   ?= 8.333
 

@@ -40,9 +40,10 @@ module clu_tb;
   localparam int          POWER_UP_RAIL  = 21;
   localparam int          POWER_UP_RESET = 23;
   localparam int          POWER_UP_CTRL  = 20;
-  // The clamps assert within three edges of a vddp_good fall, and cell_ready
-  // is registered one edge later.
-  localparam int          RAIL_CLOSE     = 4;
+  // The clamps assert within three edges of a vddp_good fall. An event can
+  // begin at the third edge at the latest and is then discarded, so
+  // cell_ready is 0 from the fourth edge outside the event that was loading.
+  localparam int          RAIL_CLOSE     = 3;
 
   localparam int          STALL_LIMIT    = 6000;
   localparam int          APB_WAIT_LIMIT = 400;
@@ -61,6 +62,17 @@ module clu_tb;
   localparam int          LOSS_COLLECTING = 3;
   localparam int          LOSS_COLLECTED  = 4;
   localparam int          LOSS_AFTER_LAST [5] = '{189, 189, 453, 513, 525};
+
+  // Offsets of the first beat in rail_start, in rising clk edges from the
+  // fall of vddp_good (edge 1 is the first edge after it), and the cycles
+  // until the rail returns
+  localparam int          START_FIRST    = -2;
+  localparam int          START_LAST     = 7;
+  localparam int          START_RAIL_UP  = 60;
+
+  // Idle cycles before the first event of a back-to-back pair, after which
+  // both halves are free when that event ends
+  localparam int          PAIR_SETTLE    = 1500;
 
   localparam int          SINK_ALWAYS    = 0;
   localparam int          SINK_LIGHT     = 1;
@@ -1214,6 +1226,100 @@ module clu_tb;
     expect_openings("vddp_good rose", 5);
   endtask
 
+  // The link is idle and on before each loss. The first beat of the next
+  // event is offered at one edge of the sweep, and the rest follow at once.
+  // An event that began by edge RAIL_CLOSE is dropped and discarded, and
+  // one not yet begun must wait for the power-up and is then sent.
+  task automatic run_rail_start();
+    int     e;
+    int     last;
+    int     first_edge;
+    int     lost;
+    int     waiting;
+    bit     taken;
+    longint edge_zero;
+
+    if (n_events < START_LAST - START_FIRST + 3) fail("rail_start case has too few events for the sweep");
+    lost = 0;
+    waiting = 0;
+    src_no_gaps = 1'b1;
+    start_source(0);
+
+    for (int offset = START_FIRST; offset <= START_LAST; offset++) begin
+      e = events_started;
+
+      // block idle and on
+      wait_output(e);
+      wait_clk(30);
+      reg_expect(REG_STATUS, STATUS_ON | STATUS_VDDP, "STATUS before the rail loss");
+      @(negedge clk);
+      if (!cell_ready) fail("cell_ready is 0 with the block idle and on");
+
+      // Negedge k precedes edge k + 1. A limit raised at negedge k is
+      // offered from edge k + 1 and can be taken at edge k + 2. An event
+      // not begun by negedge RAIL_CLOSE must wait for the power-up, which
+      // the rail-down check of the cell source holds from the next edge.
+      last = offset - 2 > RAIL_CLOSE ? offset - 2 : RAIL_CLOSE;
+      for (int k = offset - 2 < 0 ? offset - 2 : 0; k <= last; k++) begin
+        if (k == offset - 2) src_limit = ev_last_beat[e] + 1;
+        if (k == 0) begin
+          edge_zero = cycle - 1;
+          #(clk_period_ns / 4.0);
+          vddp_good = 1'b0;
+          rail_loss = 1'b1;
+        end
+        if (k == RAIL_CLOSE) taken = events_started > e;
+        if (k < last) @(negedge clk);
+      end
+
+      // disposition from the edge that took the first beat
+      first_edge = taken ? int'(ev_t_first[e] - edge_zero) : 0;
+      $display("%0.3f ns: rail loss %0d, first beat of event %0d offered at edge %0d from the fall, %0s",
+               $realtime, offset - START_FIRST, e, offset,
+               taken ? $sformatf("taken at edge %0d, expected discarded", first_edge)
+                     : "not taken, expected sent after the power-up");
+      if (taken) begin
+        ev_disposition[e] = DISCARD;
+        lost++;
+        wait_beats(ev_last_beat[e] + 1);
+      end else begin
+        waiting++;
+      end
+      @(negedge clk);
+      ready_low_hold = 1'b1;
+
+      // rail returns with part_on still 1
+      while (cycle - edge_zero < longint'(START_RAIL_UP)) @(negedge clk);
+      if (src_ptr != ev_last_beat[e] + 1 && src_ptr != ev_first_beat[e])
+        fail($sformatf("event %0d is still loading when the rail returns", e));
+      vddp_good = 1'b1;
+      ready_low_hold = 1'b0;
+      wait_status(STATUS_ON, STATUS_ON, "STATUS.on after the rail returns");
+      @(negedge clk);
+      rail_loss = 1'b0;
+
+      // the event's own records, discarded or sent
+      wait_output(e + 1);
+      if (discards_seen != lost)
+        fail($sformatf("%0d discarded end records after rail loss %0d, expected %0d", discards_seen,
+                       offset - START_FIRST, lost));
+      reg_expect(REG_DISCARDS, 32'(lost), "DISCARDS after the rail loss");
+      reg_expect(REG_FLAGS, 32'h1, "FLAGS after the rail loss");
+      reg_write(REG_FLAGS, 32'h1);
+      reg_expect(REG_FLAGS, 32'h0, "FLAGS after clearing");
+    end
+
+    // remaining events without a loss
+    @(negedge clk);
+    src_limit = n_beats;
+    wait_output(n_events);
+    wait_clk(50);
+    check_counters(0);
+    reg_expect(REG_STATUS, STATUS_ON | STATUS_VDDP, "STATUS at the end");
+    $display("rail start sweep: %0d events discarded, %0d sent after the power-up", lost, waiting);
+    expect_openings("vddp_good rose", waiting);
+  endtask
+
   task automatic run_sumonly();
     logic [31:0] status;
 
@@ -1307,6 +1413,25 @@ module clu_tb;
     sink_mode = SINK_HEAVY;
   endtask
 
+  // An event offered without idle cycles after an event of two or more
+  // beats that itself followed PAIR_SETTLE idle cycles finds both halves
+  // free, so it must be taken at the edge after that event's last beat.
+  task automatic check_back_to_back();
+    int pairs;
+    pairs = 0;
+    for (int e = 1; e < n_events; e++) begin
+      if (in_mem[ev_first_beat[e]][79:64] == 0 && ev_last_beat[e - 1] > ev_first_beat[e - 1] &&
+          int'(in_mem[ev_first_beat[e - 1]][79:64]) >= PAIR_SETTLE) begin
+        pairs++;
+        if (ev_t_first[e] != ev_t_last[e - 1] + 1)
+          fail($sformatf("event %0d was taken %0d cycles after the last beat of event %0d, not at the next edge",
+                         e, ev_t_first[e] - ev_t_last[e - 1], e - 1));
+      end
+    end
+    if (pairs < 8) fail($sformatf("backtoback case has %0d back-to-back pairs, the run needs eight", pairs));
+    $display("back to back: %0d events taken at the edge after the last beat of the event before", pairs);
+  endtask
+
   task automatic run_straight();
     register_checks();
     start_source(n_beats);
@@ -1316,6 +1441,7 @@ module clu_tb;
     check_counters(0);
     reg_expect(REG_STATUS, STATUS_ON | STATUS_VDDP, "STATUS at the end");
     if (test_name == "workload") report_workload();
+    if (test_name == "backtoback") check_back_to_back();
   endtask
 
   // ============================================================
@@ -1368,12 +1494,13 @@ module clu_tb;
     bring_up();
     case (test_name)
       "smoke", "workload", "random", "backpressure", "fullbins", "edges", "modes", "zeroweight",
-      "sweep_writes", "bincounts":
+      "sweep_writes", "bincounts", "backtoback":
         run_straight();
       "core_reset":   run_core_reset();
       "apb_reset":    run_apb_reset();
       "power":        run_power();
       "rail_credits": run_rail_credits();
+      "rail_start":   run_rail_start();
       "sumonly":      run_sumonly();
       default:        fail({"unknown test ", test_name});
     endcase
