@@ -429,6 +429,13 @@ Chains  Elements                        Flops per chain  Clock   Partition chain
 19      the top's pclk registers        49               pclk
 ======  ==============================  ===============  ======  ==================
 
+Each chain is ordered by placement. Chains 16 to 18 each take one band of
+the spine's height, in the order of their scan input pins, and run it in
+seven strips west to east and back, so that each starts at the west edge
+and ends at the east edge. Within a strip, flops of one clock-gate group
+follow each other where they lie together. Chain 19 is ordered nearest
+neighbour from its scan input.
+
 The chains hold 32,427 scan flops, 5,583 in each partition and 10,095 in the
 top, which are every scan flop of both databases. The longest chain is 3,349
 flops, so one full load takes 3,349 shift cycles (134.0 us at 40 ns). The

@@ -37,6 +37,7 @@ P17    sign-off, PASS          names             +0.190      0          +0.014  
 P18    sign-off, PASS          names             +0.190      0          +0.014     0          0       also --release, clean     release_1_0_1
 P19    sign-off, PASS          names             +0.190      0          +0.014     0          0       release 1.0.1, = P18      release_1_0_1
 P20    sign-off, PASS          names             +0.221      0          +0.045     0          0       hold margin 0.05, clean   release_1_0_2
+P21    sign-off, PASS          names             +0.221      0          +0.044     0          0       release 1.0.3             release_1_0_3
 =====  ======================  ================  ==========  =========  =========  =========  ======  ========================  ====================
 
 The top's runs are given in the following table.
@@ -85,6 +86,7 @@ T38    detailed route, stop    signed-off P19    -             -          -     
 T39    ECO stage, sign-off     signed-off P20    +0.053 (s)    0          +0.051     0           0       release 1.0.2, PASS       release_1_0_2
 T40    ECO stage               signed-off P20    +0.052 (e)    0          +0.050     0           -       twin of T39, parted       release_1_0_2
 T41    ECO stage               signed-off P19    +0.051 (e)    0          +0.051     0           -       on T36's output, 1 cell   release_1_0_2
+T42    tree, stopped           trial views       -             -          -          -           -       new scan order, placed    release_1_0_3
 =====  ======================  ================  ============  =========  =========  ==========  ======  ========================  ==================
 
 Run T4 was stopped during the router's overflow-removal passes (21 of 30)

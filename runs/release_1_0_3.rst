@@ -1,0 +1,144 @@
+.. ============================================================
+.. release_1_0_3.rst
+.. Release 1.0.3: top RTL mends, placed scan order, UPF
+.. ============================================================
+
+=================================================================
+Release 1.0.3: histogram and rail-loss mends, scan, power intent
+=================================================================
+
+Release 1.0.2 (runs P20 and T39) left two RTL faults in the top, a scan
+order of the top's chains by x alone, and a delivered UPF that named
+clamps the netlist no longer holds. All four changes are in the top, so
+the partition was only rebuilt and the top was laid out again from its
+synthesis. This record gives the cause and fix of each, the runs, and what
+failed or was not checked.
+
+Runs
+====
+
+=====  ============================================================  ==========================
+Run    What ran                                                      Code
+=====  ============================================================  ==========================
+T42    top through placement and into the tree on trial partition    working tree of 16201ec
+       views from the partition's floorplan (3 threads), to try the
+       new scan order; its tree was stopped (section 3)
+P21    release partition, clean clone (section 5)                    cd5eef3, then 999086e
+T43    release top, in the same clone (section 5)                    999086e
+=====  ============================================================  ==========================
+
+A partition flow started in the working checkout was stopped in global
+placement when the release clone was started; it has no number.
+
+1 Coarse histogram at full rate
+===============================
+
+The merge stage of ``coarse_hist`` cleared its read while ``due`` or the
+write stage's last beat was set, ahead of the forwarding from the write
+stage. In the cycle after an event's last beat is written, ``due`` is 1
+while the write stage already holds the next event's first beat and the
+merge stage its second. A second beat that hit a coarse bin of the first
+beat therefore read it as empty and wrote back its own energy alone, so
+the first beat's sum, peak and bin were lost. The read now clears on the
+write stage's last beat first, then forwards the write stage, and only
+then clears on ``due``, ahead of the held data and the bank (commit
+1cccfa6).
+
+The bench run backtoback (commit 999086e) holds the failing input (events
+A and B) and 24 pairs of short events, each second event taken at the
+edge after the first one's last beat. On the RTL before the fix it stops
+at event B:
+
+.. code-block:: text
+
+   expected 0000c02062079058  cluster index=0 x=88 y=121 energy=8290 count=3 bit62=0
+   received 0200c02062079058  cluster index=1 x=88 y=121 energy=8290 count=3 bit62=0
+   BENCH FAIL
+
+A copy of the bench that counted mismatches instead of stopping found 19
+wrong events on that RTL, event B and all 18 pairs whose beat 1 reuses a
+coarse bin of beat 0. On the fixed RTL the run passes with all 25 second
+events taken at full rate. The six pairs whose beat 2 reuses the bin were
+sent correctly on both RTLs.
+
+2 An event begun in the fourth cycle after a rail fall
+======================================================
+
+At the edge that registers ``rail_lost``, ``cell_rx`` registered
+``cell_ready`` from ``start_ok``, which ``event_ctrl`` still formed from
+``power_ctrl``'s old state. ``cell_ready`` was then 1 for one more cycle,
+and a first beat taken at the fourth edge after the fall of ``vddp_good``
+reached ``event_ctrl`` one cycle after the ``rail_lost`` pulse, when it
+was no longer dropped. ``part_ready`` now falls with the synchronized
+fall (``(state == ON) & part_on & ~fall``), so the link closes from the
+fourth edge, and an event begun up to the third edge is dropped and
+discarded (commit 1cccfa6). The interface states the third edge as the
+last at which an event can begin.
+
+The bench run rail_start offers the first beat of an event at edges -2 to
+7 from the fall, with the block idle and on. On the fixed RTL, events
+taken up to edge 3 are discarded and counted in DISCARDS, and the others
+wait for the power-up and are sent. On the RTL before the fix:
+
+.. code-block:: text
+
+   rail loss 6, first beat of event 6 offered at edge 4 from the fall, not taken, expected sent after the power-up
+   cell_ready is 1 at edge 4 after vddp_good fell, outside the event that was loading
+   BENCH FAIL
+
+The rail-down check of every run now requires ``cell_ready`` at 0 from the
+fourth edge after a fall (it was the fifth), and rail_credits fails on the
+old RTL with it too. With the old bound, the event taken at edge 4 never
+ended and the run stopped at the stall limit of 6,000 cycles.
+
+3 Scan order
+============
+
+``flow/clu_top/scan_stitch.tcl`` sorted the top's clk scan flops by x and
+dealt them to chains 16 to 18 in turn. The spine is 4,718 um wide and
+597 um tall, so consecutive flops of a chain were close in x and anywhere
+in the spine's height. Each of chains 16 to 18 now takes one band of the
+spine by y, in the order of its scan input pin, and runs it in an odd
+number of strips (seven here), west to east and back, so that it still
+ends at the east scan outputs. Within each 20 um window of a strip the
+flops of the clock-gate group that the chain is on come first. Chain 19
+(``pclk``, 49 flops) is ordered nearest neighbour from its scan input.
+
+On the same global placement (run T42), the hops of chains 16 to 18 sum
+as given in the following table, centre to centre from the scan input pin
+to the scan output pin.
+
+=============================================  ==============  ===============
+Order                                          Length (mm)     Ratio
+=============================================  ==============  ===============
+x order dealt in turn (release 1.0.2)          1,685           1
+bands in seven strips (this release)           205             0.12
+=============================================  ==============  ===============
+
+Run T42 took its partition views from the partition's floorplan, whose
+clock is not yet a tree. Its tree builder balanced the top's registers to
+that view and put them at 76.7 ns at slow (6,154 delay buffers), so the
+run was stopped in the tree and gave no hold figures. The release's top
+(section 5) gives the hold cells and the routed hop length.
+
+4 Power intent against the netlist
+==================================
+
+The UPF named 380 clamps (95 of each partition) by their RTL hierarchy and
+``u_power_ctrl/clamp_release`` as the isolation signal. The final netlist
+holds 360, because the flow removes the clamps on the unloaded
+``credit_index`` outputs, and every clamp's enable is ``clamp_release |
+test_mode``, one net for each partition. The hand-off check compared the
+UPF only with its source.
+
+The source UPF now has one strategy for each partition, with the RTL's
+enable. ``flow/handoff/upf.py`` writes the delivered UPF from the
+delivered netlist: exactly its clamps, and as isolation signal the net
+that drives their enable pins, traced back through buffers. On run T42's
+placed netlist it found 360 clamps in four strategies, each on the net
+``g_part[p].u_part_clamp/enable``, which a NAND of the inverted
+clamp_release and test_mode drives. The hand-off check now compares the
+UPF with its source outside the isolation section and its isolation
+instances and signals with the delivered netlist. ``tests/unit/test_upf.py``
+(in ``make ci``) shows the check failing on a missing clamp, an extra
+instance, the old signal name and a changed domain.
