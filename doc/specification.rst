@@ -416,8 +416,8 @@ given in the following table.
 ===================================  ====================================  ==============
 Figure                               Value                                 Run
 ===================================  ====================================  ==============
-partition power, full-load window    81.8 mW                               P10, sign-off
-partition drop, VDD and VSS          0.264% (3.17 mV), 0.281% (3.37 mV)    P10, sign-off
+partition power, full-load window    81.9 mW                               P21, sign-off
+partition drop, VDD and VSS          0.265% (3.18 mV), 0.281% (3.38 mV)    P21, sign-off
 whole design power, typical          432.0 mW                              T24, sign-off
 top drop on VDD, VDDP, VSS           0.724%, 0.114%, 0.384%                T24, sign-off
 ===================================  ====================================  ==============
@@ -600,12 +600,13 @@ the following table, at the slow corner.
 ==============================================  ===============================  ================
 Figure                                          Value                            Run
 ==============================================  ===============================  ================
-partition registers                             5,583                            P10
-partition tree buffers, macro clock buffers     1,096, 4                         P10
-partition tree dummy loads                      393                              P10
+partition registers                             5,583                            P21
+partition tree buffers                          1,096                            P21
+partition macro clock buffers                   4                                P10
+partition tree dummy loads                      393                              P21
 buffers in a partition register's path          13 to 14                         P6
-partition insertion delay                       1.871 ns                         P10, sign-off
-partition skew                                  0.199 ns                         P10, sign-off
+partition insertion delay                       1.955 ns                         P21, sign-off
+partition skew                                  0.204 ns                         P21, sign-off
 macro clock lead over the registers             0.480 to 0.504 ns                P6
 partition view, clock pin to registers          1.167 to 1.745 ns, taken 1.456   T3 (P6 views)
 top tree buffers, dummy loads, clock gates      2,177, 654, 62                   T24

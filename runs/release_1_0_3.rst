@@ -104,16 +104,26 @@ ends at the east scan outputs. Within each 20 um window of a strip the
 flops of the clock-gate group that the chain is on come first. Chain 19
 (``pclk``, 49 flops) is ordered nearest neighbour from its scan input.
 
-On the same global placement (run T42), the hops of chains 16 to 18 sum
-as given in the following table, centre to centre from the scan input pin
-to the scan output pin.
+The stitching script logs both orders on the same global placement. On
+that of the release's top (run T43, equal in these lines to trial run
+T42) the hops of chains 16 to 18 sum as given in the following table,
+flop centre to flop centre from the scan input pin to the scan output pin.
 
 =============================================  ==============  ===============
 Order                                          Length (mm)     Ratio
 =============================================  ==============  ===============
-x order dealt in turn (release 1.0.2)          1,685           1
+x order dealt in turn (release 1.0.2)          1,682           1
 bands in seven strips (this release)           205             0.12
 =============================================  ==============  ===============
+
+.. code-block:: text
+
+   Scan: chain 16 holds 3349 flops, 1228 clock-gate changes, 69514 um placed, 557388 um in x order
+   Scan: chain 17 holds 3349 flops, 857 clock-gate changes, 68698 um placed, 563670 um in x order
+   Scan: chain 18 holds 3348 flops, 1232 clock-gate changes, 66891 um placed, 561054 um in x order
+
+Flops of different clock-gate groups lie mixed in the spine, so a chain
+still changes group at about one hop in three.
 
 Run T42 took its partition views from the partition's floorplan, whose
 clock is not yet a tree. Its tree builder balanced the top's registers to
@@ -142,3 +152,30 @@ UPF with its source outside the isolation section and its isolation
 instances and signals with the delivered netlist. ``tests/unit/test_upf.py``
 (in ``make ci``) shows the check failing on a missing clamp, an extra
 instance, the old signal name and a changed domain.
+
+5 Release runs
+==============
+
+The release runs build both levels in a clean clone of commit cd5eef3,
+beside the locked limits, with an empty HOME and an empty build folder,
+from ``make signoff NUM_CORES=8``. The clone was brought to commit 999086e
+(scan order, UPF, bench) during the partition's flow; the two differ in
+the top's flow, the hand-off, the bench and records, not in the
+partition's inputs. Once the partition's sign-off run had written its
+parasitics and only its drc remained, ``make signoff`` was stopped and its
+remaining steps (``make part-views``, ``make top-route``, ``make
+top-eco``, ``make -j 6 -O signoff-checks``) were started by hand in the
+same clone, one after another, so that the top did not wait for the
+partition's extra DRC rules (about an hour on one core). The partition's
+sign-off run went on by itself to its end.
+
+- Run P21: ``SIGNOFF PASS clu_part: 30 passed``; setup +0.2209 ns (slow),
+  hold +0.0445 ns (fast), power 81.855 mW, drop 0.281% (VSS), as run P20.
+- ``signoff run signoff/clu_part.toml --release`` on run P21 (own output
+  folder, 3 jobs): ``SIGNOFF PASS clu_part: 30 passed``.
+- ``make handoff-part`` on run P21: ``HANDOFF PASS clu_part: 0 failed``.
+- Run T43, placement: 57,294 cells at 39.5% of the spine; the tree's
+  repair inserted 1,155 hold buffers and ended at setup -0.226 and hold
+  +0.048 ns on the flow's estimates; the global routing stage's repair
+  ended at setup +0.019 and hold +0.093 ns (FLW-0995). Its first detailed
+  routing wrote 5.90 m of wire.
