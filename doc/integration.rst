@@ -612,10 +612,11 @@ under the straps        own straps and not under the top's TopMetal2 straps, whi
                         straps
 tests                   mutant survivors, 4 of 30 and 1 of 20 control in the top,   T39 and P20 sign-off
                         3 of 30 and 3 of 20 control in the partition
-UPF (hand-off)          no power-aware tool has read the delivered UPF, and the     T43 hand-off
+UPF (hand-off)          no power-aware tool has read the delivered UPF, and the     T42 placed netlist
                         sign-off command does not judge it. The hand-off check
                         compares only its isolation instances and signal with
-                        the delivered netlist.
+                        the delivered netlist, and the writer has run on run
+                        T42's placed netlist, not yet in a hand-off of the top
 Liberty (hand-off)      the supplies are written as plain input pins without arcs,  hand-off run, P10
                         not as supply pins, and no view exists for shift or
                         sum_only

@@ -178,4 +178,55 @@ sign-off run went on by itself to its end.
   repair inserted 1,155 hold buffers and ended at setup -0.226 and hold
   +0.048 ns on the flow's estimates; the global routing stage's repair
   ended at setup +0.019 and hold +0.093 ns (FLW-0995). Its first detailed
-  routing wrote 5.90 m of wire.
+  routing wrote 5.90 m of wire, against 7.49 m in release 1.0's run T24.
+- Run T43, route stage (FLW-0946): routed, before its repair, setup
+  -0.009 and hold -0.032 ns; repaired on the estimates +0.145 and +0.050
+  (89 cells new, resized or moved, 180 nets); routed again after the
+  repair +0.145 and +0.014 ns. The stricter antenna rounds added 81, 5 and
+  3 diodes.
+- From synthesis to the end of the route stage the top took four hours,
+  three of them in the route stage. Its first detailed routing reached no
+  violation in about 40 minutes. The flow's own antenna repair then routed
+  again five times, the last four for one net that it did not mend, about
+  seven minutes each, and the incremental routing after the repair met the
+  same loop twice more. The stricter antenna rounds that follow mended
+  those nets. Fewer rounds of the flow's repair (its iteration limit is 5)
+  were not tried.
+
+The scan hops and hold cells of the route stage's output (``make
+top-scan-length`` and ``scripts/cell_classes.py`` on its ``6_final.odb``)
+are given in the following table, against the figures of the x order.
+
+==================================  ======================  ======================
+Figure                              x order                 bands (T43, route)
+==================================  ======================  ======================
+scan hops, flop centres, placed     1,682 mm (T43 log)      205 mm
+scan hops, pin to pin, routed       not measured            264 mm
+hold cells (``hold*``)              3,484 (T24, final)      2,571
+of which on scan hops               not measured            2,395 cells
+hold buffers of the tree's repair   2,499 (T24)             1,155
+total wire                          7.49 m (T24)            5.90 m
+==================================  ======================  ======================
+
+The hops are about one eighth as long, and the hold cells fell by about a
+quarter, but most of those left still sit on scan hops. Neighbouring flops
+of a band often hang on different leaves or gated branches of the tree, so
+a hop still meets the skew between them. An order taken after the tree,
+by leaf clock net, was not tried.
+
+Not run or not checked
+======================
+
+- Run T43's ECO stage, its sign-off run and the own checks (four-state,
+  clamps, scan shift, flat timing, stricter antenna deck, ring proof on
+  the release clone) had not ended when these records were closed, so
+  release 1.0.3's top is not signed off and the hand-off of the top
+  (with the UPF written from its netlist) was not run. The ring proof
+  passed on the working checkout's RTL (``make ring-select-proof``).
+- The UPF writer and its check ran on run T42's placed netlist and on the
+  unit test's small netlist, not in ``make handoff`` on a final netlist.
+- The hold cells and scan hops are those of the route stage, before the
+  ECO stage's repair.
+- Runs T42 and T43 share the new scan order; the x order was not laid out
+  again on this release's RTL, so its routed hop length and hold cells
+  are not known beside T43's (the T24 figures come from release 1.0).
