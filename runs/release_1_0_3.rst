@@ -184,6 +184,13 @@ sign-off run went on by itself to its end.
   (89 cells new, resized or moved, 180 nets); routed again after the
   repair +0.145 and +0.014 ns. The stricter antenna rounds added 81, 5 and
   3 diodes.
+- Run T43, ECO stage (FLW-0952, -0954, -0966): before the repair setup
+  +0.1486 and hold +0.0137 ns on the flow's extraction. The hold repair
+  found nothing that it could mend on its estimates, so seven endpoints
+  under 0.05 ns got a cell at their pin (``sg13g2_buf_1``), the worst
+  ``u_event_ctrl/g_credit[1].records[50]$_DFF_P_/SCD`` at +0.0137 ns, which
+  brought the stage's reading to +0.0501 ns (17 cells and 34 nets changed).
+  Its routing of round 1 was still running when these records were closed.
 - From synthesis to the end of the route stage the top took four hours,
   three of them in the route stage. Its first detailed routing reached no
   violation in about 40 minutes. The flow's own antenna repair then routed
