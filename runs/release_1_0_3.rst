@@ -185,8 +185,8 @@ sign-off run went on by itself to its end.
   repair +0.145 and +0.014 ns. The stricter antenna rounds added 81, 5 and
   3 diodes.
 - Run T43, ECO stage (FLW-0952, -0954, -0966): before the repair setup
-  +0.1486 and hold +0.0137 ns on the flow's extraction. The hold repair
-  found nothing that it could mend on its estimates, so seven endpoints
+  +0.1486 and hold +0.0137 ns on the flow's extraction. The hold repair's
+  two passes (20 nets changed) left the worst endpoint there, so seven endpoints
   under 0.05 ns got a cell at their pin (``sg13g2_buf_1``), the worst
   ``u_event_ctrl/g_credit[1].records[50]$_DFF_P_/SCD`` at +0.0137 ns, which
   brought the stage's reading to +0.0501 ns (17 cells and 34 nets changed).
