@@ -190,7 +190,11 @@ sign-off run went on by itself to its end.
   under 0.05 ns got a cell at their pin (``sg13g2_buf_1``), the worst
   ``u_event_ctrl/g_credit[1].records[50]$_DFF_P_/SCD`` at +0.0137 ns, which
   brought the stage's reading to +0.0501 ns (17 cells and 34 nets changed).
-  Its routing of round 1 was still running when these records were closed.
+  Round 1 routed and extracted read setup +0.1486 and hold +0.0501 ns,
+  round 2 found nothing to repair, and after the fill the final
+  extraction, scaled as sign-off's, read setup +0.1486 and hold +0.0501
+  ns. The stage's report, GDS and picture steps were running when these
+  records were closed.
 - From synthesis to the end of the route stage the top took four hours,
   three of them in the route stage. Its first detailed routing reached no
   violation in about 40 minutes. The flow's own antenna repair then routed
@@ -224,7 +228,7 @@ by leaf clock net, was not tried.
 Not run or not checked
 ======================
 
-- Run T43's ECO stage, its sign-off run and the own checks (four-state,
+- Run T43's final report and GDS of the ECO stage, its sign-off run and the own checks (four-state,
   clamps, scan shift, flat timing, stricter antenna deck, ring proof on
   the release clone) had not ended when these records were closed, so
   release 1.0.3's top is not signed off and the hand-off of the top
