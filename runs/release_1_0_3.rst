@@ -225,11 +225,24 @@ of a band often hang on different leaves or gated branches of the tree, so
 a hop still meets the skew between them. An order taken after the tree,
 by leaf clock net, was not tried.
 
+- Run T43, four-state check (``make fourstate`` on the ECO stage's
+  netlist, started by ``signoff-checks``): ``FOURSTATE FAIL``, with
+  ``scan_out unknown 3324 times, first at 8.334 ns``; every other output
+  passed. Chain 16 now ends on ``u_event_ctrl/g_credit[1].records[32]``, a
+  register without reset (its ``RESET_B`` is tied), whose value stays
+  unknown in the functional run, and ``scan_out[16]`` shows it. Chains 17
+  to 19 end on registers with a reset (``u_cluster_tx/cluster_data[13]``
+  and ``[1]``, ``u_apb_regs/prdata[29]``). The x order had ended every
+  chain at its easternmost flop, which lay among the reset registers of
+  the cluster link. The mend, not made in this release, is to end each
+  chain on a register that the reset clears; it needs a new layout of the
+  top.
+
 Not run or not checked
 ======================
 
-- Run T43's final report and GDS of the ECO stage, its sign-off run and the own checks (four-state,
-  clamps, scan shift, flat timing, stricter antenna deck, ring proof on
+- Run T43's sign-off run and the own checks other than four-state
+  (clamps, scan shift, flat timing, stricter antenna deck, ring proof on
   the release clone) had not ended when these records were closed, so
   release 1.0.3's top is not signed off and the hand-off of the top
   (with the UPF written from its netlist) was not run. The ring proof
