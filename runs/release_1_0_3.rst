@@ -238,15 +238,18 @@ by leaf clock net, was not tried.
   chain on a register that the reset clears; it needs a new layout of the
   top.
 
+- Other own checks of ``signoff-checks`` on runs P21 and T43 that had
+  ended when the records were closed: ring proof ``PASS``, clamps
+  ``CLAMPS PASS`` (90 of 95 bits of each partition clamped, 5 unloaded),
+  partition scan shift ``SCAN PASS`` (4 chains).
+
 Not run or not checked
 ======================
 
-- Run T43's sign-off run and the own checks other than four-state
-  (clamps, scan shift, flat timing, stricter antenna deck, ring proof on
-  the release clone) had not ended when these records were closed, so
+- Run T43's sign-off run, the top's scan shift, flat timing and the
+  stricter antenna deck had not ended when these records were closed, so
   release 1.0.3's top is not signed off and the hand-off of the top
-  (with the UPF written from its netlist) was not run. The ring proof
-  passed on the working checkout's RTL (``make ring-select-proof``).
+  (with the UPF written from its netlist) was not run.
 - The UPF writer and its check ran on run T42's placed netlist and on the
   unit test's small netlist, not in ``make handoff`` on a final netlist.
 - The hold cells and scan hops are those of the route stage, before the
