@@ -142,6 +142,53 @@ while {[llength $left]} {
 }
 
 # ------------------------------------------------------------
+# Chain ends
+# ------------------------------------------------------------
+
+# A register without reset at a chain's end leaves its scan_out unknown from
+# reset until the first shift. Each chain therefore ends on the last register
+# in its order that the chain's most common reset net clears, outside the
+# synchronizers; that register moves to the end and the rest keep their order.
+proc reset_net {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  if {$net eq "NULL"} { return "" }
+  set driven [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    if {[string match "sg13g2_tie*" [[[$iterm getInst] getMaster] getName]]} { return "" }
+    set driven 1
+  }
+  return [expr {$driven ? [$net getName] : ""}]
+}
+
+dict for {chain flops} $order {
+  set counts [dict create]
+  foreach flop $flops {
+    set net [reset_net [lindex $flop 2]]
+    if {$net ne ""} { dict incr counts $net }
+  }
+  if {![dict size $counts]} {
+    utl::error FLW 924 "Scan chain $chain holds no register with a reset."
+  }
+  set reset [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+  set end -1
+  for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
+    set inst [lindex $flops $index 2]
+    if {[reset_net $inst] eq $reset && ![string match "*_sync*" [$inst getName]]} {
+      set end $index
+      break
+    }
+  }
+  if {$end < 0} {
+    utl::error FLW 925 "Scan chain $chain has no register outside the synchronizers that $reset clears."
+  }
+  set flop [lindex $flops $end]
+  dict set order $chain [concat [lreplace $flops $end $end] [list $flop]]
+  puts [format "Scan: chain %d ends on %s, cleared by %s, moved from place %d of %d" \
+          $chain [[lindex $flop 2] getName] $reset [expr {$end + 1}] [llength $flops]]
+}
+
+# ------------------------------------------------------------
 # Connect the chains
 # ------------------------------------------------------------
 
