@@ -146,19 +146,30 @@ while {[llength $left]} {
 # ------------------------------------------------------------
 
 # A register without reset at a chain's end leaves its scan_out unknown from
-# reset until the first shift. Each chain therefore ends on the last register
-# in its order that the chain's most common reset net clears, outside the
-# synchronizers; that register moves to the end and the rest keep their order.
+# reset until the first shift. Each chain therefore ends on a register that
+# the chain's most common reset net clears, outside the synchronizers: of
+# those, the one whose move to the end adds the least placed length (its
+# neighbours joined, it between the last register and scan_out); the others
+# keep their order.
 proc reset_net {inst} {
+  global reset_nets
   set net [[$inst findITerm RESET_B] getNet]
   if {$net eq "NULL"} { return "" }
-  set driven [llength [$net getBTerms]]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    if {[string match "sg13g2_tie*" [[[$iterm getInst] getMaster] getName]]} { return "" }
-    set driven 1
+  set name [$net getName]
+  if {![info exists reset_nets($name)]} {
+    set driven [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driven [expr {[string match "sg13g2_tie*" [[[$iterm getInst] getMaster] getName]] ? 0 : 1}]
+      break
+    }
+    set reset_nets($name) [expr {$driven ? $name : ""}]
   }
-  return [expr {$driven ? [$net getName] : ""}]
+  return $reset_nets($name)
+}
+
+proc hop {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
 dict for {chain flops} $order {
@@ -171,12 +182,27 @@ dict for {chain flops} $order {
     utl::error FLW 924 "Scan chain $chain holds no register with a reset."
   }
   set reset [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
-  set end -1
-  for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
+  set points [concat [list [pin_centre $scan_in($chain)]] [lmap flop $flops {lrange $flop 0 1}] \
+                     [list [pin_centre $scan_out($chain)]]]
+  set last   [lindex $points end-1]
+  set out    [lindex $points end]
+  set end    -1
+  set added  inf
+  for {set index 0} {$index < [llength $flops]} {incr index} {
     set inst [lindex $flops $index 2]
-    if {[reset_net $inst] eq $reset && ![string match "*_sync*" [$inst getName]]} {
-      set end $index
-      break
+    if {[reset_net $inst] ne $reset || [string match "*_sync*" [$inst getName]]} continue
+    set before [lindex $points $index]
+    set here   [lindex $points [expr {$index + 1}]]
+    set after  [lindex $points [expr {$index + 2}]]
+    if {$index == [llength $flops] - 1} {
+      set cost 0
+    } else {
+      set cost [expr {[hop $before $after] - [hop $before $here] - [hop $here $after] \
+                      + [hop $last $here] + [hop $here $out] - [hop $last $out]}]
+    }
+    if {$cost < $added} {
+      set added $cost
+      set end   $index
     }
   }
   if {$end < 0} {
@@ -184,8 +210,8 @@ dict for {chain flops} $order {
   }
   set flop [lindex $flops $end]
   dict set order $chain [concat [lreplace $flops $end $end] [list $flop]]
-  puts [format "Scan: chain %d ends on %s, cleared by %s, moved from place %d of %d" \
-          $chain [[lindex $flop 2] getName] $reset [expr {$end + 1}] [llength $flops]]
+  puts [format "Scan: chain %d ends on %s, cleared by %s, moved from place %d of %d, %.1f um added" \
+          $chain [[lindex $flop 2] getName] $reset [expr {$end + 1}] [llength $flops] [expr {$added / double($dbu)}]]
 }
 
 # ------------------------------------------------------------
