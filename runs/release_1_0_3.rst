@@ -238,18 +238,69 @@ by leaf clock net, was not tried.
   chain on a register that the reset clears; it needs a new layout of the
   top.
 
-- Other own checks of ``signoff-checks`` on runs P21 and T43 that had
-  ended when the records were closed: ring proof ``PASS``, clamps
-  ``CLAMPS PASS`` (90 of 95 bits of each partition clamped, 5 unloaded),
-  partition scan shift ``SCAN PASS`` (4 chains).
+- Other own checks of ``signoff-checks`` on runs P21 and T43: ring proof
+  ``PASS``, clamps ``CLAMPS PASS`` (90 of 95 bits of each partition
+  clamped, 5 unloaded), partition scan shift ``SCAN PASS`` (4 chains).
+
+The rest of ``signoff-checks`` on run T43 (the top's sign-off run, the
+top's scan shift, flat timing and the stricter antenna deck) ran later, in
+a new clone of commit 3e7f77b (the same flow, checks and bench as 999086e)
+over the same build folder, with ``make -j 4 -O signoff-top-run
+signoff-scan-top signoff-flat signoff-antennas NUM_CORES=6``:
+
+- Top sign-off run: ``SIGNOFF FAIL clu_top (not signed off): 29 passed;
+  failed: clocks, record``. The check ``clocks`` found 3 of 10,105
+  register clock pins over the limit of 150 ps at typical, the worst
+  162.22 ps at ``u_coarse_hist/g_coarse[13].entry_sum[21]$_DFF_P_/CLK``
+  (section 6). The check ``record`` found 452 excepted endpoints against
+  456 recorded and 5.8993e+06 um of wire against 7.489e+06 recorded; the
+  recorded figures are release 1.0's (run T24). Its figures: setup
+  +0.14764 ns, hold +0.050075 ns, power 429.85 mW.
+- Top scan shift: ``SCAN PASS``, all 20 chains (``CHAINS PASS``).
+- Flat timing: every mode and corner passes; func at slow setup +0.064 ns
+  (through the partitions' outputs), hold +0.044 ns at fast.
+- Stricter antenna deck on the top's GDS: ``ANTENNA PASS``.
+
+6 Clock slew at long leaf nets
+==============================
+
+The three pins over the clock slew limit in run T43 hang on leaf nets of
+the coarse entries' gated clocks. Each such net, driven by an
+``sg13g2_buf_16``, runs to five registers up to 900 um apart, because
+placement spreads one coarse entry's sum, peak and corner registers along
+the adders and comparators that feed them (on
+``clknet_3_3_0_u_coarse_hist/g_coarse[13].entry_clk``: the driver at
+x = 1,203 um, registers at x = 1,085 to 1,955 um). At typical, on the
+flow's own extraction of run T43's ECO stage, 8 pins read over 140 ps,
+the worst 162.2 ps, equal to the sign-off command's 162.22 ps.
+
+The ECO stage now reads every register clock pin's slew at typical in a
+process of its own (``flow/clu_top/clock_slew.tcl``, on the typical
+Liberty files and the stage's nominal extraction), and on each net with
+pins over 140 ps puts an ``sg13g2_buf_8`` at the centre of those pins,
+which then drives them (``flow/clu_top/clock_buffers.tcl``). The stage's
+rounds then route the changed nets and repair setup and hold; after the
+final extraction the stage reads the slews again and warns if any pin is
+still over. The buffers go in after the round's incremental global
+routing has started: made before it, one of the new nets got no route
+guide, because its buffer did not move in legalisation, and the stricter
+antenna reckoning then stopped the stage on a net with pins and no wire.
+
+A trial of the stage on run T43's route-stage output (variant eco2, 6
+threads, in a scratch checkout) put five buffers on five nets, for 8 pins
+over 140 ps. Its rounds ended at setup +0.1480 and hold +0.0501 ns on the
+final extraction, against +0.1486 and +0.0501 ns in T43's own ECO stage,
+and its final reading of the slews was 1 pin over 140 ps, the worst
+141.2 ps (``u_coarse_hist/g_coarse[44].entry_corner[0]``, 0.1412 ns, on a
+net whose far pins the stage had buffered), against 162.2 ps before. The
+trial's layout was not signed off.
 
 Not run or not checked
 ======================
 
-- Run T43's sign-off run, the top's scan shift, flat timing and the
-  stricter antenna deck had not ended when these records were closed, so
-  release 1.0.3's top is not signed off and the hand-off of the top
-  (with the UPF written from its netlist) was not run.
+- Run T43's top is not signed off (clocks, record and the four-state
+  check fail), and the hand-off of its top (with the UPF written from its
+  netlist) was not run.
 - The UPF writer and its check ran on run T42's placed netlist and on the
   unit test's small netlist, not in ``make handoff`` on a final netlist.
 - The hold cells and scan hops are those of the route stage, before the

@@ -193,6 +193,11 @@ export ECO_HOLD_PASSES         = 2
 # Hold endpoints that the hold repair leaves under its margin on the
 # extracted wiring get a cell of their own at the endpoint's pin, the
 # smallest of these that meets the margin without a setup miss
+# Register clock pins' slew at typical: the sign-off limit is 0.150 ns; the
+# ECO stage buffers the far registers of a leaf net over 0.140 ns
+# (eco_stage.tcl, clock_buffers.tcl)
+export ECO_CLOCK_SLEW          = 0.140
+export ECO_CLOCK_BUFFER        = sg13g2_buf_8
 export ECO_HOLD_CELLS          = sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 
 # Diodes for the kit's stricter antenna deck (strict_diodes.tcl): each gate

@@ -30,6 +30,7 @@
 # in this session before it was written, failed sign-off's routing check on
 # 19,795 minimum-area shapes. Here nothing is extracted in this session: the
 # wiring is extracted from copies in a process of their own.
+set ::eco_stage_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 # Slots for the repair's cells and nets, before any multithreaded step, so
@@ -312,6 +313,63 @@ report_checks -path_delay max -group_path_count 5 -format end -digits 4
 report_checks -path_delay min -group_path_count 5 -format end -digits 4
 
 # ------------------------------------------------------------
+# Register clock pins' slew at the typical corner
+# ------------------------------------------------------------
+
+# The sign-off command limits the slew at a register's clock pin to 150 ps
+# at the typical corner. Run T43's tree left three pins over it (up to
+# 162 ps at u_coarse_hist/g_coarse[13].entry_sum[21]): a gated clock's leaf
+# net, driven by an sg13g2_buf_16, ran to five registers up to 900 um apart,
+# since placement spreads one coarse entry's sum, peak and corner registers
+# along the adders and comparators that feed them. This stage's timer holds
+# the slow and fast corners only, so clock_slew.tcl reads the slews at the
+# typical corner on the nominal extraction, in a process of its own (on run
+# T43 its figures equal the sign-off command's to 0.1 ps). On each net with
+# register clock pins over ECO_CLOCK_SLEW, a buffer (ECO_CLOCK_BUFFER) at
+# the centre of those pins takes them over, so that the long wire ends on
+# one buffer input and the registers hang on a short net. The rounds below
+# then route the two nets and repair setup and hold around the later edge.
+proc eco_stage_clock_slews {label} {
+  set copy   $::env(RESULTS_DIR)/6_eco_clock.odb
+  set list   $::env(RESULTS_DIR)/6_eco_clock_$label.txt
+  write_db $copy
+  file delete -force $list
+  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+  set log $::env(LOG_DIR)/6_eco_clock_$label.log
+  set status [catch {
+    exec env CLOCK_SLEW_DB=$copy CLOCK_SLEW_SPEF=$::env(RESULTS_DIR)/$::eco_stage_spefs.spef \
+      CLOCK_SLEW_LIBS=$::env(TYP_LIB_FILES) CLOCK_SLEW_SDC=$::env(TOP_SDC) \
+      CLOCK_SLEW_LIMIT=$::env(ECO_CLOCK_SLEW) CLOCK_SLEW_OUT=$list \
+      $openroad -no_init -threads 1 -exit [file join $::eco_stage_dir clock_slew.tcl] >& $log
+  } message]
+  file delete -force $copy
+  if {$status || ![file exists $list]} {
+    utl::error FLW 996 "Clock slews at typical not read ($message; log $log)."
+  }
+  set handle [open $list]
+  set lines [split [string trim [read $handle]] "\n"]
+  close $handle
+  lassign [lindex $lines end] tag count over worst
+  if {$tag ne "count" || $over != [llength $lines] - 1 || $count < 1} {
+    utl::error FLW 996 "Clock slew list $list is incomplete."
+  }
+  utl::info FLW 997 [format "%s: %d register clock pins, %d over %.3f ns at typical, worst %.4f ns." \
+    $label $count $over $::env(ECO_CLOCK_SLEW) $worst]
+  set nets [dict create]
+  foreach line [lrange $lines 0 end-1] {
+    lassign $line pin slew net
+    dict lappend nets $net $pin
+  }
+  return $nets
+}
+
+# The buffers go in within the first round, after the incremental global
+# routing has started: a net made before it got no route guide when its
+# buffer did not move in legalisation (seen in a trial on run T43).
+source [file join $::eco_stage_dir clock_buffers.tcl]
+set ::eco_clock_nets [eco_stage_clock_slews before]
+
+# ------------------------------------------------------------
 # Rounds of repair, routing and extraction
 # ------------------------------------------------------------
 
@@ -348,7 +406,7 @@ set total_moved  0
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set setup [sta::worst_slack_cmd max]
   set hold  [sta::worst_slack_cmd min]
-  if {$setup >= $setup_margin && $hold >= $hold_margin} {
+  if {$setup >= $setup_margin && $hold >= $hold_margin && ![dict size $::eco_clock_nets]} {
     utl::info FLW 959 "Round $round: setup and hold within the margins on the extracted wiring; no repair."
     break
   }
@@ -361,6 +419,13 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   # repeat there
   set_thread_count 1
   global_route -start_incremental
+  if {[dict size $::eco_clock_nets]} {
+    set added [eco_clock_buffers $::eco_clock_nets]
+    set ::eco_clock_nets [dict create]
+    set estimated [eco_stage_read]
+    eco_stage_report "Round $round: $added clock buffers added, $estimated changed nets estimated"
+    set setup [sta::worst_slack_cmd max]
+  }
   if {$setup < $setup_margin} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
   }
@@ -474,5 +539,9 @@ write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 eco_stage_extract 6_eco_after
 eco_stage_read
 eco_stage_report "After the repair, flow extraction scaled as sign-off's"
+set over [dict size [eco_stage_clock_slews after]]
+if {$over} {
+  utl::warn FLW 998 "$over clock nets still drive register clock pins over $::env(ECO_CLOCK_SLEW) ns at typical."
+}
 report_checks -path_delay max -group_path_count 5 -format end -digits 4
 report_checks -path_delay min -group_path_count 5 -format end -digits 4
