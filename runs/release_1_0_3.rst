@@ -25,6 +25,8 @@ T42    top through placement and into the tree on trial partition    working tre
        new scan order; its tree was stopped (section 3)
 P21    release partition, clean clone (section 5)                    cd5eef3, then 999086e
 T43    release top, in the same clone (section 5)                    999086e
+T44    release top again, chain ends and clock buffers (section 7)   d00f7a4, then 1feda5e
+T45    ECO stage trial on T43's route-stage output (section 6)       1feda5e's flow, see 6
 =====  ============================================================  ==========================
 
 A partition flow started in the working checkout was stopped in global
@@ -282,12 +284,17 @@ which then drives them (``flow/clu_top/clock_buffers.tcl``). The stage's
 rounds then route the changed nets and repair setup and hold; after the
 final extraction the stage reads the slews again and warns if any pin is
 still over. The buffers go in after the round's incremental global
-routing has started: made before it, one of the new nets got no route
-guide, because its buffer did not move in legalisation, and the stricter
-antenna reckoning then stopped the stage on a net with pins and no wire.
+routing has started. In a first trial they went in before it, and one of
+the five new nets (``eco_clock_net_4``) got no route guide, so the
+stricter antenna reckoning stopped the stage on a net with pins and no
+wire. The incremental routing reroutes what changes once it has started;
+that this buffer alone did not move in legalisation is a guess that was
+not checked.
 
-A trial of the stage on run T43's route-stage output (variant eco2, 6
-threads, in a scratch checkout) put five buffers on five nets, for 8 pins
+Run T45, a trial of the stage on run T43's route-stage output (variant
+eco2, 6 threads, in a scratch checkout with the stage's files of commit
+1feda5e and a print of the nets without a route guide before detailed
+routing, which listed none), put five buffers on five nets, for 8 pins
 over 140 ps. Its rounds ended at setup +0.1480 and hold +0.0501 ns on the
 final extraction, against +0.1486 and +0.0501 ns in T43's own ECO stage,
 and its final reading of the slews was 1 pin over 140 ps, the worst
