@@ -302,6 +302,63 @@ and its final reading of the slews was 1 pin over 140 ps, the worst
 net whose far pins the stage had buffered), against 162.2 ps before. The
 trial's layout was not signed off.
 
+7 Second release top (run T44)
+==============================
+
+Run T44 lays the top out again with the chain ends of commit d00f7a4 and,
+from its ECO stage on, the clock buffers of commit 1feda5e (section 6).
+It ran in a new clean clone (build folder outside the checkout,
+empty HOME) of commit d00f7a4. Its build folder began with
+copies of run P21's partition (flow results, views, sign-off and
+hand-off) and of run T43's top up to ``3_2_place_iop.odb``: synthesis,
+floorplan and the first placement steps, whose inputs are equal in content
+between commits 999086e and d00f7a4. Their dates were set in their old
+order, after the clone's files, so that make took them as made; from
+global placement on, every stage ran in the clone, by ``make top-route
+NUM_CORES=8`` and then ``make top-eco NUM_CORES=8`` with the clone
+brought to commit 1feda5e before the ECO stage. This is not one
+uninterrupted ``make signoff``.
+
+The scan stitching logged, on T44's global placement, the chain ends that
+it chose (``Scan:`` lines of ``3_3_place_gp.log``):
+
+.. code-block:: text
+
+   Scan: chain 16 ends on u_cluster_sort/sent\[4\]$_DFFE_PN0P_, cleared by core_rst_n, moved from place 1425 of 3349, -26.5 um added
+   Scan: chain 17 ends on u_cluster_tx/cluster_data\[4\]$_DFFE_PN0P_, cleared by core_rst_n, moved from place 478 of 3349, -32.0 um added
+   Scan: chain 18 ends on u_cluster_tx/cluster_data\[3\]$_DFFE_PN0P_, cleared by core_rst_n, moved from place 2392 of 3348, -19.9 um added
+   Scan: chain 19 ends on u_apb_regs/prdata\[29\]$_DFFE_PN0P_, cleared by apb_rst_n, moved from place 49 of 49, 0.0 um added
+   Scan: chains 16 to 19 210700 um placed, chains 16 to 18 1682112 um in x order
+
+A first version of the rule took the last cleared register in each chain's
+order; in chain 16 that lay 428 places back and added 7.3 mm of scan wire
+(76,784 um against 69,514 um), so the run was stopped in placement and the
+rule now takes the cleared register whose move adds the least length.
+
+- Placement: 57,301 cells, 11,907 of them buffers.
+- Tree: the partitions' clock pins came to -0.005, +0.277, +0.023 and
+  +0.338 ns from the mean of the top's registers (T43: -0.007, +0.041,
+  -0.012, +0.131); the repair read setup -0.480 ns and hold +0.048 ns and
+  put in 1,368 hold buffers (T43: -0.226, 1,155).
+- Global routing stage: setup +0.027, hold +0.105 ns after two repair
+  rounds (FLW-0995).
+- Route stage (FLW-0946): routed, before its repair, setup +0.034 and hold
+  -0.027 ns; repaired on the estimates +0.131 and +0.050; routed again
+  +0.129 and -0.003 ns. The flow's antenna repair routed again twice (4
+  nets, then 1); the stricter antenna rounds added 71 and 2 diodes. Wire
+  5.914 m. The stage took 2 h 45 min.
+- Route-stage output (``make top-scan-length`` and
+  ``scripts/cell_classes.py`` on ``6_final.odb`` of variant base): scan
+  hops 264,958 um pin to pin, 2,469 buffers and delay cells on them; 3,036
+  hold cells, 36,838 logic cells.
+- ECO stage: before the repair, on the flow's extraction, setup +0.0934
+  and hold -0.0031 ns; 7 register clock pins over 140 ps at typical, the
+  worst 155.1 ps, so three clock buffers went in (on the leaf nets of
+  ``g_coarse[23]``, ``g_coarse[42]`` and ``g_coarse[43]``). Six endpoints
+  got a hold cell of their own, the worst
+  ``u_tsum/tsum_out[1]$_DFF_P_/SCD`` at -0.0031 ns, which brought the
+  stage's reading to hold +0.0503 ns.
+
 Not run or not checked
 ======================
 
