@@ -357,7 +357,12 @@ rule now takes the cleared register whose move adds the least length.
   ``g_coarse[23]``, ``g_coarse[42]`` and ``g_coarse[43]``). Six endpoints
   got a hold cell of their own, the worst
   ``u_tsum/tsum_out[1]$_DFF_P_/SCD`` at -0.0031 ns, which brought the
-  stage's reading to hold +0.0503 ns.
+  stage's reading to hold +0.0503 ns. Round 1 routed and extracted read
+  setup +0.0941 and hold +0.0418 ns; round 2's hold repair (one cell, two
+  nets) read +0.0502 ns. After the fill the final extraction, scaled as
+  sign-off's, read setup +0.0941 and hold +0.0502 ns, and the slews at
+  typical 0 register clock pins over 140 ps, the worst 139.2 ps
+  (FLW-0952, -0959, -0997). 13 cells were new, resized or moved in all.
 
 Not run or not checked
 ======================
