@@ -545,25 +545,25 @@ dummy loads, ties, diodes and fill.
 
 The placed standard cells of the whole design are given in the following table.
 A whole-design figure is four times the partition's final database of run
-P10 plus the top's final database of run T24 (variant base), counted by
+P21 plus the top's final database of run T44 (variant eco), counted by
 ``scripts/cell_classes.py``.
 
 =============================  ============  =========  ==========
-Cell class                     Partition     Top T24    Whole
-                               P10
+Cell class                     Partition     Top T44    Whole
+                               P21
 =============================  ============  =========  ==========
-logic cells                    57,309        37,276     266,512
+logic cells                    57,309        36,838     266,074
 of which registers             5,583         10,105     32,437
 of which clock gates           0             62         62
-buffers                        6,037         14,744     38,892
-of which clock tree            1,096         2,177      6,561
-hold cells                     105           3,484      3,904
-clock tree dummy loads         393           654        2,226
+buffers                        6,035         14,435     38,575
+of which clock tree            1,096         2,245      6,629
+hold cells                     128           3,040      3,552
+clock tree dummy loads         393           620        2,192
 tie cells                      6,491         8,556      34,520
-antenna diodes                 219           1,542      2,418
-fill                           89,307        142,112    499,340
-all placed standard cells      159,861       208,368    847,812
-all but fill                   70,554        66,256     348,472
+antenna diodes                 361           1,491      2,935
+fill                           89,211        141,820    498,664
+all placed standard cells      159,928       206,800    846,512
+all but fill                   70,717        64,980     347,848
 =============================  ============  =========  ==========
 
 The design thus holds 266,512 logic cells in its final layouts against the
