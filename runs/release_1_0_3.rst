@@ -364,6 +364,28 @@ rule now takes the cleared register whose move adds the least length.
   typical 0 register clock pins over 140 ps, the worst 139.2 ps
   (FLW-0952, -0959, -0997). 13 cells were new, resized or moved in all.
 
+Checks of run T44, in the same clone, from a script that started them
+once the ECO stage had ended: the top's sign-off run with ``--record``
+(8 jobs), since the new layout moves the recorded figures of release 1.0
+(wire 5.905 m against 7.489 m), beside ``make -j 4 -O signoff-scan-part
+signoff-scan-top signoff-clamps signoff-fourstate signoff-ring``; then
+``make flat-timing`` and ``make antenna-strict``, as ``signoff-checks``
+orders them.
+
+- Sign-off run: ``SIGNOFF PASS clu_top: 30 passed; not applicable:
+  frozen, rebuilt, faults, record``, the record written to
+  ``runs/signoff.csv``. Setup +0.0942 ns (the worst at slow, func, on the
+  port path ``u_part0/scan_out[1]`` to ``scan_out[1]``; +0.1289 ns between
+  registers), hold +0.0502 ns at fast, register clock slew 139.2 ps at
+  typical (the limit 150 ps), port skew 0.174 ns (func, slow), power
+  430.03 mW, drop 0.716% VDD, 0.143% VDDP, 0.407% VSS, 36,858 own cells
+  (buffers and ties aside), wire 5.905 m, mutants 90% and 95% (control),
+  coverage 99.7% of lines and 98.6% of branches, 456 excepted endpoints.
+- Four-state check: ``FOURSTATE PASS``, ``scan_out`` never unknown.
+- Clamp check: ``CLAMPS PASS`` (90 of 95 bits of each partition, 5
+  unloaded).
+- Ring proof: ``PASS``. Partition scan shift: ``SCAN PASS``.
+
 Not run or not checked
 ======================
 
