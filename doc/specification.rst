@@ -418,8 +418,8 @@ Figure                               Value                                 Run
 ===================================  ====================================  ==============
 partition power, full-load window    81.9 mW                               P21, sign-off
 partition drop, VDD and VSS          0.265% (3.18 mV), 0.281% (3.38 mV)    P21, sign-off
-whole design power, typical          432.0 mW                              T24, sign-off
-top drop on VDD, VDDP, VSS           0.724%, 0.114%, 0.384%                T24, sign-off
+whole design power, typical          430.0 mW                              T44, sign-off
+top drop on VDD, VDDP, VSS           0.716%, 0.143%, 0.407%                T44, sign-off
 ===================================  ====================================  ==============
 
 8 Floorplan
@@ -488,8 +488,8 @@ the centre line.
 
 The routing of the top stops at TopMetal1, with Metal1 to Metal5 blocked over
 each partition but for a 2 um strip along its pin edge. TopMetal2 carries
-only supplies. The top's cells take 1.305 mm2, 46.3% of the spine's 2.818 mm2
-(run T24).
+only supplies. The top's cells take 1.293 mm2, 45.9% of the spine's 2.818 mm2
+(run T44, sign-off).
 
 8.3 Partition
 -------------
@@ -566,12 +566,13 @@ all placed standard cells      159,928       206,800    846,512
 all but fill                   70,717        64,980     347,848
 =============================  ============  =========  ==========
 
-The design thus holds 266,512 logic cells in its final layouts against the
+The design thus holds 266,074 logic cells in its final layouts against the
 estimate of about 81,000, or 3.3 times. The sign-off command counts the
 synthesized netlists, before the flow's repairs, and finds 20 more in the
-top (37,296, whole design 266,532). The partition's 57,309 lie 0.5% over its planned size
-of 57,000. The top's 37,276 are 2.9 times its estimate of 13,000 and 1.4
-times its planned 26,000. They include its 62 clock gates and 360 clamps.
+top (36,858, whole design 266,094). The partition's 57,309 lie 0.5% over its
+planned size of 57,000. The top's 36,838 are 2.8 times its estimate of
+13,000 and 1.4 times its planned 26,000. They include its 62 clock gates
+and 360 clamps.
 The kit's library has no tap or end cells, so none are placed.
 
 9 Clock tree and test
@@ -609,14 +610,14 @@ partition insertion delay                       1.955 ns                        
 partition skew                                  0.204 ns                         P21, sign-off
 macro clock lead over the registers             0.480 to 0.504 ns                P6
 partition view, clock pin to registers          1.167 to 1.745 ns, taken 1.456   T3 (P6 views)
-top tree buffers, dummy loads, clock gates      2,177, 654, 62                   T24
-top hold cells                                  3,484                            T24
-top insertion delay, mean at its registers      3.987 ns                         T24, sign-off
-top skew                                        0.586 ns                         T24, sign-off
-port register skew, at most 0.5 ns              0.253 ns on 586 port registers   T24, sign-off
+top tree buffers, dummy loads, clock gates      2,245, 620, 62                   T44
+top hold cells                                  3,040                            T44
+top insertion delay, mean at its registers      4.588 ns                         T44, sign-off
+top skew                                        0.747 ns                         T44, sign-off
+port register skew, at most 0.5 ns              0.174 ns on 587 port registers   T44, sign-off
 ==============================================  ===============================  ================
 
-The buffer counts are taken from the final databases of runs P10 and T24 by
+The buffer counts are taken from the final databases of runs P21 and T44 by
 ``scripts/cell_classes.py``.
 
 9.2 Test

@@ -88,6 +88,7 @@ T40    ECO stage               signed-off P20    +0.052 (e)    0          +0.050
 T41    ECO stage               signed-off P19    +0.051 (e)    0          +0.051     0           -       on T36's output, 1 cell   release_1_0_2
 T42    tree, stopped           trial views       -             -          -          -           -       new scan order, placed    release_1_0_3
 T43    ECO stage, sign-off     signed-off P21    +0.148 (s)    0          +0.050     0           0       clocks, record fail       release_1_0_3
+T44    ECO stage, sign-off     signed-off P21    +0.094 (s)    0          +0.050     0           0       release 1.0.3, PASS       release_1_0_3
 T45    ECO stage               signed-off P21    +0.148 (e)    0          +0.050     0           -       clock buffers, on T43     release_1_0_3
 =====  ======================  ================  ============  =========  =========  ==========  ======  ========================  ==================
 
