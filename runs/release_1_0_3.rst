@@ -385,6 +385,13 @@ orders them.
 - Clamp check: ``CLAMPS PASS`` (90 of 95 bits of each partition, 5
   unloaded).
 - Ring proof: ``PASS``. Partition scan shift: ``SCAN PASS``.
+- ``make handoff`` in the same clone (the partition's hand-off copied from
+  P21 and not run again): ``HANDOFF PASS clu_top: 0 failed``. The
+  delivered UPF isolates 360 instances and the netlist holds 360 clamps;
+  it names each clamp's enable net as its isolation signal. 63,528 nets
+  in each top SPEF; mean clock-to-output 2.311, 3.377 and 5.331 ns at
+  fast, typical and slow. The top's views' worst slack at slow, typical
+  and fast: setup +0.09, +1.88, +2.87 ns, hold +0.17, +0.11, +0.05 ns.
 
 Not run or not checked
 ======================
