@@ -397,12 +397,17 @@ Not run or not checked
 ======================
 
 - Run T43's top is not signed off (clocks, record and the four-state
-  check fail), and the hand-off of its top (with the UPF written from its
-  netlist) was not run.
-- The UPF writer and its check ran on run T42's placed netlist and on the
-  unit test's small netlist, not in ``make handoff`` on a final netlist.
-- The hold cells and scan hops are those of the route stage, before the
-  ECO stage's repair.
-- Runs T42 and T43 share the new scan order; the x order was not laid out
+  check fail), and the hand-off of its top was not run.
+- The UPF writer and its check ran in ``make handoff`` on run T44's final
+  netlist, on run T42's placed netlist and on the unit test's small
+  netlist; no power-aware simulation or equivalence tool read the UPF.
+- On run T44's final database (``make top-scan-length`` and
+  ``scripts/cell_classes.py`` after the ECO stage) the scan hops measure
+  265,045 um pin to pin with 2,476 buffers and delay cells on them, and
+  the top holds 3,040 hold cells. T43's figures are those of its route
+  stage.
+- Runs T42 to T44 share the new scan order; the x order was not laid out
   again on this release's RTL, so its routed hop length and hold cells
-  are not known beside T43's (the T24 figures come from release 1.0).
+  are not known beside T43's and T44's (the T24 figures come from
+  release 1.0).
+- Run T45's layout was not signed off.
