@@ -385,6 +385,24 @@ orders them.
 - Clamp check: ``CLAMPS PASS`` (90 of 95 bits of each partition, 5
   unloaded).
 - Ring proof: ``PASS``. Partition scan shift: ``SCAN PASS``.
+- Top scan shift: ``SCAN PASS``, all 20 chains.
+- Flat timing (``make flat-timing``, both levels' netlists and sign-off
+  parasitics): ``FAIL`` in func at slow, setup -0.070 ns (TNS -0.070 ns,
+  one endpoint); every other mode and corner passes, hold +0.044 ns at
+  fast. The failing path runs from ``u_part0/g_lane[1].u_sram.read_data[16]``
+  through the partition's ``scan_out[1]``, its clamp and eight wire buffers
+  across the spine to the top's port ``scan_out[1]``, which the functional
+  SDC budgets at 3.4 ns. Sign-off, which times the partition by its view,
+  reads the same path at +0.0942 ns. In the flat run the partition's clock
+  gate ``g_part[0].u_part_gate`` (``sg13g2_slgcp_1``, the kit's only
+  gate size) drives the partition's clock pin with a slew of 0.866 ns at
+  slow, and the partition's first tree buffer then takes 0.442 ns; the
+  view's clock-to-output (3.80 to 3.95 ns at that load) is a table of
+  output load alone, with no index for the slew at the clock pin, and the
+  flat run reads 4.247 ns from the pin to the partition's output. Run T43 had the same gate slew (0.865 ns) and
+  passed flat timing at +0.064 ns through the partition outputs. Not
+  mended in this release: a buffer after each partition gate, or budgets
+  that allow for the slew, needs a new ECO round and sign-off.
 - ``make handoff`` in the same clone (the partition's hand-off copied from
   P21 and not run again): ``HANDOFF PASS clu_top: 0 failed``. The
   delivered UPF isolates 360 instances and the netlist holds 360 clamps;
