@@ -381,6 +381,9 @@ orders them.
   430.03 mW, drop 0.716% VDD, 0.143% VDDP, 0.407% VSS, 36,858 own cells
   (buffers and ties aside), wire 5.905 m, mutants 90% and 95% (control),
   coverage 99.7% of lines and 98.6% of branches, 456 excepted endpoints.
+- ``signoff run signoff/clu_top.toml --release`` (own output folder, 5
+  jobs), once the record had been written: ``SIGNOFF PASS clu_top: 31
+  passed``, the record compared (19 of 19 figures).
 - Four-state check: ``FOURSTATE PASS``, ``scan_out`` never unknown.
 - Clamp check: ``CLAMPS PASS`` (90 of 95 bits of each partition, 5
   unloaded).
