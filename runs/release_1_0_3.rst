@@ -406,6 +406,8 @@ orders them.
   passed flat timing at +0.064 ns through the partition outputs. Not
   mended in this release: a buffer after each partition gate, or budgets
   that allow for the slew, needs a new ECO round and sign-off.
+- Stricter antenna deck on the top's GDS (``make antenna-strict``):
+  ``ANTENNA PASS: no item in any rule``.
 - ``make handoff`` in the same clone (the partition's hand-off copied from
   P21 and not run again): ``HANDOFF PASS clu_top: 0 failed``. The
   delivered UPF isolates 360 instances and the netlist holds 360 clamps;
