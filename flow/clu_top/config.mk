@@ -199,6 +199,9 @@ export ECO_HOLD_PASSES         = 2
 export ECO_CLOCK_SLEW          = 0.140
 export ECO_CLOCK_BUFFER        = sg13g2_buf_8
 export ECO_HOLD_CELLS          = sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+# The ECO stage puts one ECO_PART_CLOCK_BUFFER between each partition
+# clock gate and its partition's clock pin (part_clock_buffers.tcl)
+export ECO_PART_CLOCK_BUFFER   = sg13g2_buf_16
 
 # Diodes for the kit's stricter antenna deck (strict_diodes.tcl): each gate
 # whose ratio, reckoned as that deck counts it by scripts/strict_antenna.py,

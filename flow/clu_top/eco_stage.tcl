@@ -370,6 +370,18 @@ source [file join $::eco_stage_dir clock_buffers.tcl]
 set ::eco_clock_nets [eco_stage_clock_slews before]
 
 # ------------------------------------------------------------
+# Partition clock pins
+# ------------------------------------------------------------
+
+# A buffer after each partition clock gate drives the partition's clock
+# pin with the sharp edge at which the partition's views were written
+# (part_clock_buffers.tcl). It goes in within the first round, as the
+# register clock buffers do, and the round's repair then works on the
+# partitions' new clock arrival.
+source [file join $::eco_stage_dir part_clock_buffers.tcl]
+set ::eco_part_clocks_pending 1
+
+# ------------------------------------------------------------
 # Rounds of repair, routing and extraction
 # ------------------------------------------------------------
 
@@ -406,7 +418,8 @@ set total_moved  0
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set setup [sta::worst_slack_cmd max]
   set hold  [sta::worst_slack_cmd min]
-  if {$setup >= $setup_margin && $hold >= $hold_margin && ![dict size $::eco_clock_nets]} {
+  if {$setup >= $setup_margin && $hold >= $hold_margin && ![dict size $::eco_clock_nets]
+      && !$::eco_part_clocks_pending} {
     utl::info FLW 959 "Round $round: setup and hold within the margins on the extracted wiring; no repair."
     break
   }
@@ -424,6 +437,13 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     set ::eco_clock_nets [dict create]
     set estimated [eco_stage_read]
     eco_stage_report "Round $round: $added clock buffers added, $estimated changed nets estimated"
+    set setup [sta::worst_slack_cmd max]
+  }
+  if {$::eco_part_clocks_pending} {
+    set added [eco_part_clock_buffers]
+    set ::eco_part_clocks_pending 0
+    set estimated [eco_stage_read]
+    eco_stage_report "Round $round: $added partition clock buffers added, $estimated changed nets estimated"
     set setup [sta::worst_slack_cmd max]
   }
   if {$setup < $setup_margin} {

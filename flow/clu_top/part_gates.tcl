@@ -4,7 +4,8 @@
 # ============================================================
 
 # A partition's clock gate drives only the partition's clock pin, so the
-# tree ends at the gate and no buffer follows it. The global placer put the
+# tree ends at the gate; the ECO stage puts a buffer between the gate and
+# the pin (part_clock_buffers.tcl). The global placer put the
 # gates by their enables, up to 1.75 mm from their pins, with 4.1 ns of
 # slew on the gated clock (run T15). Each gate goes to the spine's row at
 # its pin and stays there through legalisation.
