@@ -21,7 +21,7 @@ Piemontite-CLU specification, section 7.
 Except where a figure names another run, the partition's figures come from
 run P20, whose whole sign-off run ends ``SIGNOFF PASS``; its rebuild P21,
 the partition of release 1.0.3, gives the same sign-off figures. The top's
-figures come from run T44 (release 1.0.3), the repaired top (variant
+figures come from run T46 (release 1.0.4), the repaired top (variant
 ``eco``), whose sign-off run ends ``SIGNOFF PASS``. The views are
 built by ``make handoff`` from the final database of each level, with the
 sign-off parasitics of both levels (section 7).
@@ -35,7 +35,7 @@ sign-off parasitics of both levels (section 7).
 The top is a rectangle of 4,717.68 by 2,785.62 um (13.14 mm2), with its
 origin at the lower left corner. The spine runs the full width between
 y = 1,092.42 and 1,689.66 um (158 rows, 597.24 um). The partitions take the
-corners, each with its pin edge on the spine. Their placement in run T44 is
+corners, each with its pin edge on the spine. Their placement in run T46 is
 given in the following table.
 
 ==========  ===========  ==============================  ===================  ==================================
@@ -51,7 +51,7 @@ u_part3     MX           2,373.60, 26.46 to 4,687.68,    north, y = 1,092.42  3,
                          1,092.42
 ==========  ===========  ==============================  ===================  ==================================
 
-The abstract ``clu_top.lef`` of run T44 is class BLOCK with 644 signal pins
+The abstract ``clu_top.lef`` of run T46 is class BLOCK with 644 signal pins
 and the three supply pins of section 3. Its obstructions cover the whole
 outline on every layer from Metal1 to TopMetal2, so no wire of the parent
 may cross the block.
@@ -64,7 +64,7 @@ the test controls are on the west edge on Metal3, the link outputs on the
 east edge on Metal3, and the APB and board pins on the south edge on Metal2,
 within 200 um of the centre line (x = 2,358.84 um). Pin positions are the
 centres of the pin shapes along their edge, as written by ``make handoff``
-into the pin map of run T44. They are given in the following table.
+into the pin map of run T46. They are given in the following table.
 
 =============  =====  =====  ======  ============================
 Port group     Pins   Edge   Layer   Position along the edge (um)
@@ -153,12 +153,13 @@ the rail is good through ``vddp_good`` (section 5).
 
 The currents in the following table are the power of the workload's
 full-load window (27,920 to 30,052 ns) at the typical corner, from the top's
-whole sign-off run on run T44, divided by 1.20 V. That run counts each
+whole sign-off run on run T46, divided by 1.20 V. That run counts each
 partition at the 81.86 mW (68.2 mA) of the partition's own sign-off run
 (run P21) over the same window at the same corner, so the 327.4 mW drawn
-from VDDP is four times that figure, and the top's own 102.6 mW is drawn
-from VDD. Run T39 (release 1.0.2) gave 105.5 mW for the top's own logic,
-and run T24 (release 1.0) 104.7 mW. The
+from VDDP is four times that figure, and the top's own 102.7 mW is drawn
+from VDD. For the top's own logic run T44 (release 1.0.3) gave
+102.6 mW, run T39 (release 1.0.2) 105.5 mW and run T24 (release 1.0)
+104.7 mW. The
 mean per tap assumes that the six taps of a supply share its current evenly,
 which no analysis has checked. The sizing load is 1.25 times full load, the
 load at which the specification's drop limit of 2% applies.
@@ -167,9 +168,9 @@ load at which the specification's drop limit of 2% applies.
 Supply  Power (mW)      Current (mA)  Mean per tap    At the sizing load
                                       (mA)            (mA)
 ======  ==============  ============  ==============  ====================
-VDD     102.6           85.5          14.3            106.9
+VDD     102.7           85.6          14.3            107.0
 VDDP    327.4           272.9         45.5            341.1
-VSS     430.0           358.4         59.7            447.9
+VSS     430.1           358.4         59.7            448.0
 ======  ==============  ============  ==============  ====================
 
 3.3 Static drop
@@ -183,18 +184,19 @@ specification's shares of its 1.6% at full load.
 ====================  =====================  ========  ==========================
 Supply and level      Worst drop             Limit     Run
 ====================  =====================  ========  ==========================
-VDD, top              0.716% (8.59 mV)       1.0%      T44
-VDDP, top             0.143% (1.71 mV)       1.0%      T44
-VSS, top              0.407% (4.88 mV)       1.0%      T44
+VDD, top              0.716% (8.59 mV)       1.0%      T46
+VDDP, top             0.143% (1.71 mV)       1.0%      T46
+VSS, top              0.407% (4.88 mV)       1.0%      T46
 VDD, inside the       0.265% (3.18 mV)       0.6%      P20
 partition
 VSS, inside the       0.281% (3.38 mV)       0.6%      P20
 partition
 ====================  =====================  ========  ==========================
 
-In run T44 the worst VDD drop of the top lies at a clock buffer in the
-spine (``clkbuf_7_109_0_clk_regs``), the worst VSS drop at another
-(``clkbuf_7_111_0_clk_regs``) and the worst VDDP drop at ``u_part3``. In
+In run T46, as in run T44, the worst VDD drop of the top lies at a clock
+buffer in the spine (``clkbuf_7_109_0_clk_regs``), the worst VSS drop at
+another (``clkbuf_7_111_0_clk_regs``) and the worst VDDP drop at
+``u_part3``. In
 run T39 (release 1.0.2) they lay at a hold delay cell (``hold23318``), a
 clock-tree load buffer (``clkload50``) and ``u_part3``, at 0.732, 0.143
 and 0.413%. In run
@@ -253,11 +255,14 @@ The partition's views of run P20 are those that ``make signoff`` writes for
 the top flow (section 7), from run P20's sign-off parasitics. Their mean
 clock-to-output is 2.338, 1.516 and 1.053 ns at slow, typical and fast.
 The top's views of run T24 do not hold register insertion delays, since the
-top's clock ports drive its own trees. The top's views of run T44 do carry
+top's clock ports drive its own trees. The top's views of run T46 do carry
 clock tree path values (rising edge) on ``clk``, written as a minimum of
-3.873 ns and a maximum of 3.056 ns at slow (the minimum above the
-maximum), and on ``pclk`` 0.683 to 0.695 ns at slow; they lie below the
-sign-off run's mean arrivals, and neither difference has been traced. The clock figures of the top's
+2.508 ns and a maximum of 4.621 ns at slow, and on ``pclk`` 0.683 to
+0.695 ns at slow. They do not bound the registers' insertion delay: the
+minimum on ``clk`` is the arrival at ``u_part2``'s clock pin, without
+that partition's own tree of 1.23 ns or more, and both figures leave out
+the SDC's 5% derates (record release_1_0_4, section 4; in run T44 the
+maximum, a partition's pin, lay below the minimum). The clock figures of the top's
 sign-off run are given in the following table, as the mean
 clock arrival at the top's registers and the port skew in the functional
 modes, both as the sign-off run times them with the driving cell of the
@@ -266,16 +271,19 @@ functional SDC on each clock port.
 =====  ============  ==========  ==========  ==========  ========  ======
 Clock  Figure        slow (ns)   typ (ns)    fast (ns)   Limit     Run
 =====  ============  ==========  ==========  ==========  ========  ======
-clk    mean arrival  4.588       2.934       2.031                 T44
-clk    port skew     0.174       0.091       0.060       0.5 ns    T44
-pclk   mean arrival  1.127       0.721       0.494                 T44
-pclk   port skew     0.007       0.008       0.008       1.0 ns    T44
+clk    mean arrival  4.588       2.934       2.031                 T46
+clk    port skew     0.174       0.091       0.060       0.5 ns    T46
+pclk   mean arrival  1.127       0.721       0.494                 T46
+pclk   port skew     0.007       0.008       0.008       1.0 ns    T46
 =====  ============  ==========  ==========  ==========  ========  ======
 
 The top's worst register clock slew is 139.2 ps at typical against a
-limit of 150 ps, over its 10,105 register clock pins (run T44, after the
+limit of 150 ps, over its 10,105 register clock pins (run T46, after the
 ECO stage's three clock buffers). In shift, the port skew of ``clk`` is
-0.183 ns at slow against 1.2 ns (run T44).
+0.183 ns at slow against 1.2 ns (run T46). Each partition's clock pin is
+driven by a buffer (``sg13g2_buf_16``) after the partition's clock gate,
+with 0.055 ns of slew at slow in the flat timing check of run T46, close
+to the sharp edge for which the partition's views are written.
 
 4.2 Modes
 ---------
@@ -311,7 +319,7 @@ drivers, loads and the pclk to clk handshake bounds), ``clu_top_ports.sdc``
 The view runs report the worst functional slack of each level on the
 parasitics that they read, without the input drivers and with the clocks'
 source latency at 0. The figures of the partition's view runs of run P20,
-and of the top's view runs of run T44, each on its level's sign-off
+and of the top's view runs of run T46, each on its level's sign-off
 parasitics, are given in the following table beside the sign-off figures of
 the same layout, worst of all modes.
 
@@ -322,13 +330,13 @@ Level      Corner  View setup   View hold    Sign-off setup   Sign-off hold    R
 clu_part   slow    +0.27        +0.14        +0.221           +0.144           P20
 clu_part   typ     +1.83        +0.08        +1.774           +0.082           P20
 clu_part   fast    +2.68        +0.04        +2.648           +0.044           P20
-clu_top    slow    +0.09        +0.17        +0.094           +0.171           T44
-clu_top    typ     +1.88        +0.11        +1.881           +0.107           T44
-clu_top    fast    +2.87        +0.05        +2.832           +0.050           T44
+clu_top    slow    +0.13        +0.17        +0.129           +0.171           T46
+clu_top    typ     +2.05        +0.11        +2.046           +0.108           T46
+clu_top    fast    +2.87        +0.05        +2.832           +0.050           T46
 =========  ======  ===========  ===========  ===============  ===============  ======
 
-In run T44 the top's views agree with sign-off to the two decimals of the
-view runs at every corner, as the partition's views (run P20) do. In run
+In runs T44 and T46 the top's views agree with sign-off to the two
+decimals of the view runs at every corner, as the partition's views (run P20) do. In run
 T39 (release 1.0.2) the top's views' hold at slow and typical read above
 sign-off's (+0.14 against +0.054 ns at slow). The view runs time the top
 without the functional SDC's input drivers, the clock ports' among them;
@@ -415,7 +423,7 @@ Twenty mux-D scan chains run from ``scan_in[i]`` to ``scan_out[i]`` while
 ``pclk``. In test mode the partition clock gates pass the clock, the clamps
 pass the partition outputs and each partition's reset is taken from the
 ``rst_n`` pin. The chains were counted from the databases of runs P21 and
-T44 by ``make handoff``, which follows each chain from its scan input
+T46 by ``make handoff``, which follows each chain from its scan input
 through buffers, delay cells and clamps to its scan output. Every chain
 keeps its polarity. The chains are given in the following table.
 
@@ -561,8 +569,14 @@ abstract, Liberty and pin map, 63,528 nets in each top SPEF, 312
 clock-to-output arcs in each top view and a mean clock-to-output of 2.311,
 3.377 and 5.331 ns at fast, typical and slow; its UPF isolates the 360
 clamps of the delivered netlist, each on its own enable net, and it ends
-``HANDOFF PASS clu_top: 0 failed``. The figures of sections 2, 4.3 and 6
-come from this run on T44, apart from the partition's figures of sections
+``HANDOFF PASS clu_top: 0 failed``. On run P21's partition and run T46's
+top (release 1.0.4), with the partition's views written again from P21's
+database, ``make handoff`` gives 644 signal pins in the top's abstract,
+Liberty and pin map, 63,532 nets in each top SPEF, 312 clock-to-output
+arcs in each top view and a mean clock-to-output of 2.310, 3.375 and
+5.327 ns at fast, typical and slow; its UPF isolates the 360 clamps of
+the delivered netlist, and it ends ``HANDOFF PASS`` at both levels. The
+figures of sections 2, 4.3 and 6 come from this run on T46, apart from the partition's figures of sections
 2.3 and 4.3, which come from run P20.
 
 8 Open items

@@ -418,8 +418,8 @@ Figure                               Value                                 Run
 ===================================  ====================================  ==============
 partition power, full-load window    81.9 mW                               P21, sign-off
 partition drop, VDD and VSS          0.265% (3.18 mV), 0.281% (3.38 mV)    P21, sign-off
-whole design power, typical          430.0 mW                              T44, sign-off
-top drop on VDD, VDDP, VSS           0.716%, 0.143%, 0.407%                T44, sign-off
+whole design power, typical          430.1 mW                              T46, sign-off
+top drop on VDD, VDDP, VSS           0.716%, 0.143%, 0.407%                T46, sign-off
 ===================================  ====================================  ==============
 
 8 Floorplan
@@ -489,7 +489,7 @@ the centre line.
 The routing of the top stops at TopMetal1, with Metal1 to Metal5 blocked over
 each partition but for a 2 um strip along its pin edge. TopMetal2 carries
 only supplies. The top's cells take 1.293 mm2, 45.9% of the spine's 2.818 mm2
-(run T44, sign-off).
+(run T46, sign-off).
 
 8.3 Partition
 -------------
@@ -545,25 +545,25 @@ dummy loads, ties, diodes and fill.
 
 The placed standard cells of the whole design are given in the following table.
 A whole-design figure is four times the partition's final database of run
-P21 plus the top's final database of run T44 (variant eco), counted by
+P21 plus the top's final database of run T46 (variant eco), counted by
 ``scripts/cell_classes.py``.
 
 =============================  ============  =========  ==========
-Cell class                     Partition     Top T44    Whole
+Cell class                     Partition     Top T46    Whole
                                P21
 =============================  ============  =========  ==========
 logic cells                    57,309        36,838     266,074
 of which registers             5,583         10,105     32,437
 of which clock gates           0             62         62
-buffers                        6,035         14,435     38,575
+buffers                        6,035         14,439     38,579
 of which clock tree            1,096         2,245      6,629
 hold cells                     128           3,040      3,552
 clock tree dummy loads         393           620        2,192
 tie cells                      6,491         8,556      34,520
 antenna diodes                 361           1,491      2,935
-fill                           89,211        141,820    498,664
-all placed standard cells      159,928       206,800    846,512
-all but fill                   70,717        64,980     347,848
+fill                           89,211        141,814    498,658
+all placed standard cells      159,928       206,798    846,510
+all but fill                   70,717        64,984     347,852
 =============================  ============  =========  ==========
 
 The design thus holds 266,074 logic cells in its final layouts against the
@@ -595,8 +595,12 @@ gated branches. After the tree, each partition gate's clock input moves to the
 ungated tree net that best balances the partition's registers against the
 top's, allowing for the partition's insertion delay as its timing view gives
 it. Each of the top's own gates moves to the net that brings its registers'
-mean arrival nearest that of the ungated registers. The figures are given in
-the following table, at the slow corner.
+mean arrival nearest that of the ungated registers. After routing, the ECO
+stage puts a buffer (``sg13g2_buf_16``) between each partition gate and its
+partition's clock pin, so that the pin takes the sharp edge for which the
+partition's timing views are written; the buffers count among the top's
+buffers, not its tree buffers. The figures are given in the following
+table, at the slow corner.
 
 ==============================================  ===============================  ================
 Figure                                          Value                            Run
@@ -610,14 +614,14 @@ partition insertion delay                       1.955 ns                        
 partition skew                                  0.204 ns                         P21, sign-off
 macro clock lead over the registers             0.480 to 0.504 ns                P6
 partition view, clock pin to registers          1.167 to 1.745 ns, taken 1.456   T3 (P6 views)
-top tree buffers, dummy loads, clock gates      2,245, 620, 62                   T44
-top hold cells                                  3,040                            T44
-top insertion delay, mean at its registers      4.588 ns                         T44, sign-off
-top skew                                        0.747 ns                         T44, sign-off
-port register skew, at most 0.5 ns              0.174 ns on 587 port registers   T44, sign-off
+top tree buffers, dummy loads, clock gates      2,245, 620, 62                   T46
+top hold cells                                  3,040                            T46
+top insertion delay, mean at its registers      4.588 ns                         T46, sign-off
+top skew                                        0.747 ns                         T46, sign-off
+port register skew, at most 0.5 ns              0.174 ns on 587 port registers   T46, sign-off
 ==============================================  ===============================  ================
 
-The buffer counts are taken from the final databases of runs P21 and T44 by
+The buffer counts are taken from the final databases of runs P21 and T46 by
 ``scripts/cell_classes.py``.
 
 9.2 Test

@@ -90,6 +90,7 @@ T42    tree, stopped           trial views       -             -          -     
 T43    ECO stage, sign-off     signed-off P21    +0.148 (s)    0          +0.050     0           0       clocks, record fail       release_1_0_3
 T44    ECO stage, sign-off     signed-off P21    +0.094 (s)    0          +0.050     0           0       release 1.0.3, PASS       release_1_0_3
 T45    ECO stage               signed-off P21    +0.148 (e)    0          +0.050     0           -       clock buffers, on T43     release_1_0_3
+T46    ECO stage, sign-off     signed-off P21    +0.129 (s)    0          +0.050     0           0       release 1.0.4, PASS       release_1_0_4
 =====  ======================  ================  ============  =========  =========  ==========  ======  ========================  ==================
 
 Run T4 was stopped during the router's overflow-removal passes (21 of 30)
