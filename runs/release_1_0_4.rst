@@ -161,6 +161,36 @@ where a partition is the earliest sink (T46) the minimum leaves out its
 1.23 ns tree, and where it was the latest (T44) the maximum left out its
 tree and fell below the minimum.
 
+5 Partition clock pins after the buffers
+========================================
+
+A second session, run once for this record and not part of the flow, read
+the sign-off run's database and SPEF of one corner with the partition's
+view of that corner, the sign-off command's ``sdc.tcl`` and the
+functional SDC (with its 5% derates and clock port driver), and took the
+late rising arrival and slew at each partition's clock pin and clock
+gate, and the mean arrival over the 10,109 clock pins that
+``all_registers`` gives (the top's registers and the four partitions).
+
+==============================  ================  ================  ================  ================
+Figure (ns)                     ``u_part0``       ``u_part1``       ``u_part2``       ``u_part3``
+==============================  ================  ================  ================  ================
+clock pin arrival, slow         2.922             3.175             2.898             3.178
+clock pin slew, slow            0.079             0.082             0.078             0.082
+gate clock input slew, slow     0.042             0.238             0.161             0.238
+gate clock input slew, typ      0.027             0.194             0.124             0.194
+==============================  ================  ================  ================  ================
+
+The mean over the clock pins was 4.797 ns at slow (with the late
+derate; sign-off's mean over the top's registers, 4.588 ns, is taken
+without it). With the view's 1.456 ns from the clock pin to the
+partition's registers (the figure that the tree's step takes), also
+derated, the partitions' registers sit 0.35, 0.09, 0.37 and 0.09 ns
+before that mean, or 0.33, 0.09, 0.35 and 0.09 ns with the derate taken
+out; in run T44 the tree's step logged them 0.005 ns before and 0.277,
+0.023 and 0.338 ns after (record release_1_0_3, section 7). The top's
+tree was not balanced again around the new arrival.
+
 Not run or not checked
 ======================
 
@@ -176,4 +206,5 @@ Not run or not checked
   checks and flat timing; no own check measures the slew at the
   partitions' clock pins.
 - The view's clock tree path (section 4) was traced in one session at
-  slow only.
+  slow only; the figures of section 5 come from one session a corner at
+  slow and typical.
