@@ -150,8 +150,9 @@ top-ir-maps:
 # ------------------------------------------------------------
 
 # eco_stage.tcl repairs a copy of the finished top (variant base) on its
-# extracted wiring and writes variant eco, which the flow's final report and
-# GDS steps then finish: the last misses of run T30 (one setup path, four
+# extracted wiring, with a clock buffer at each partition's clock pin
+# (part_clock_buffers.tcl), and writes variant eco, which the flow's final
+# report and GDS steps then finish: the last misses of run T30 (one setup path, four
 # hold paths) were left to it. make signoff runs it after top-route, and the
 # sign-off configuration and the own checks judge variant eco. It extracts
 # copies in a process of their own, since OpenRCX drops the router's patch
