@@ -81,6 +81,20 @@ stage's log (FLW-0952 and following):
   139.2 ps. 17 cells new, resized or moved in all. The stricter antenna
   reckoning found no gate at or over 180 in either round.
 
+Lines of the stage's log (``6_eco.log``):
+
+.. code-block:: text
+
+   [INFO FLW-0952] Before the repair, extracted: setup 0.0934 ns, TNS 0.000 ns, hold -0.0031 ns, slew 0, capacitance 0.
+   [INFO FLW-1003] Partition u_part0: eco_part_clock_u_part0_23606 (sg13g2_buf_16) at (1152.7, 1680.2) drives its clock pin, after g_part\[0\].u_part_gate/u_cell.
+   [INFO FLW-1003] Partition u_part1: eco_part_clock_u_part1_23607 (sg13g2_buf_16) at (3479.8, 1680.2) drives its clock pin, after g_part\[1\].u_part_gate/u_cell.
+   [INFO FLW-1003] Partition u_part2: eco_part_clock_u_part2_23608 (sg13g2_buf_16) at (1166.2, 1101.9) drives its clock pin, after g_part\[2\].u_part_gate/u_cell.
+   [INFO FLW-1003] Partition u_part3: eco_part_clock_u_part3_23609 (sg13g2_buf_16) at (3478.8, 1101.9) drives its clock pin, after g_part\[3\].u_part_gate/u_cell.
+   [INFO FLW-0952] Round 1: 4 partition clock buffers added, 14 changed nets estimated: setup 0.1289 ns, TNS 0.000 ns, hold -0.0031 ns, slew 0, capacitance 0.
+   [INFO FLW-0952] Round 1, routed and extracted: setup 0.1289 ns, TNS 0.000 ns, hold 0.0415 ns, slew 0, capacitance 0.
+   [INFO FLW-0959] ECO stage: 17 cells new, resized or moved in all rounds.
+   [INFO FLW-0952] After the repair, flow extraction scaled as sign-off's: setup 0.1289 ns, TNS 0.000 ns, hold 0.0502 ns, slew 0, capacitance 0.
+
 ``scripts/cell_classes.py`` on the final databases of T44 and T46 counts
 the same cells in every class but the buffers (14,439 against 14,435,
 the four partition clock buffers) and the fill (141,814 against
@@ -131,6 +145,23 @@ beside them.
   (T44 +0.375); through their inputs setup +0.906 ns at slow (T44 +1.344)
   and hold +0.182 ns at fast (T44 +0.073). The run with the partition's
   parasitics cut to one net fails, as it should.
+  The func-mode lines of ``make flat-timing``:
+
+  .. code-block:: text
+
+     func slow: PASS setup WNS 0.129 ns, TNS 0.000 ns
+     func slow: PASS hold WNS 0.144 ns, TNS 0.000 ns
+     func slow: INFO setup through partition outputs: worst slack 0.420 ns
+     func slow: INFO hold through partition outputs: worst slack 0.866 ns
+     func slow: INFO setup through partition inputs: worst slack 0.906 ns
+     func slow: INFO hold through partition inputs: worst slack 0.840 ns
+     func fast: PASS setup WNS 2.832 ns, TNS 0.000 ns
+     func fast: PASS hold WNS 0.044 ns, TNS 0.000 ns
+     func fast: INFO setup through partition outputs: worst slack 3.027 ns
+     func fast: INFO hold through partition outputs: worst slack 0.280 ns
+     func fast: INFO setup through partition inputs: worst slack 3.224 ns
+     func fast: INFO hold through partition inputs: worst slack 0.182 ns
+
 - Stricter antenna deck on T46's GDS (``make antenna-strict``, 3
   threads): ``ANTENNA PASS: no item in any rule``.
 - ``make handoff``, the partition's views written again from P21's
